@@ -91,19 +91,27 @@ $(STAMPS)/global_place.done: $(STAMPS)/global_place.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $< $@
 
-$(eval $(call stage_hash,place,$(FLOW_SDC) $(FUNC_SDC) flow/config.mk flow/place.mk flow/place.tcl flow/place_report.tcl flow/picture.py,global_place,$(RESULTS)/3_place.odb))
+$(eval $(call stage_hash,place,$(FLOW_SDC) flow/config.mk flow/place.mk flow/place.tcl,global_place,$(RESULTS)/3_place.odb))
 
 $(STAMPS)/place.done: $(STAMPS)/place.hash
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+# Timing under the func constraints and the picture, apart from the stage so
+# that a change to the sign-off constraints does not place the chip again
+$(eval $(call stage_hash,place_report,$(FUNC_SDC) flow/place_report.tcl flow/picture.py,place,$(LOGS)/3_6_place_timing.log))
+
+$(STAMPS)/place_report.done: $(STAMPS)/place_report.hash
 	$(FLOW_ENV) $(OPENROAD) flow/place_report.tcl | tee $(LOGS)/3_6_place_timing.log
 	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd image=$(WORK)/oboe_vtx_placed.png \
 	  -rd lefs=$(call ORFS_VAR,TECH_LEF SC_LEF ADDITIONAL_LEFS) \
 	  -r flow/picture.py > $(LOGS)/3_7_picture.log 2>&1
 	cp $< $@
 
-.PHONY: global_place place
+.PHONY: global_place place place-report
 global_place: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done
+place-report: $(STAMPS)/place_report.done
 
 # ---------------------------------------------------------------- scan
 include flow/scan.mk

@@ -117,11 +117,11 @@ Specification, section 10.
 
 The northeast corner of the core, a third of each side, is a placement
 blockage and a routing blockage on every layer, including the power grid. The
-core is 3,535.68 x 3,182.76 um, and its origin lies at (355.20, 355.32) um on
-the die of 4,247 x 3,894 um. The corner spans x 2,357.28 to 3,535.68 um and
-y 2,120.58 to 3,182.76 um in core coordinates (1,178.40 x 1,062.18 um). No
+core is 3,554.40 x 3,201.66 um, and its origin lies at (355.20, 355.32) um on
+the die of 4,265 x 3,913 um. The corner spans x 2,369.76 to 3,554.40 um and
+y 2,135.70 to 3,201.66 um in core coordinates (1,184.64 x 1,065.96 um). No
 Oboe-VTX signal enters it, and the analog block brings its own supply and
-signal connections. The outline stays provisional until RTL freeze, and its
+signal connections. The outline is fixed at RTL freeze, and its
 derivation is given in the Oboe-VTX Specification, section 9.1.
 
 8 Build

@@ -31,6 +31,10 @@ symbol k is streamed out of that buffer from boundary k+1 while the other
 buffer of each line receives symbol k+1. Ports, formats and arithmetic are
 given in the Oboe-VTX Interface Specification.
 
+The RTL is frozen at commit 61fe174, whose ``rtl/`` folder the flow builds.
+A later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, and is recorded with that reason.
+
 2 Units
 =======
 
@@ -432,10 +436,10 @@ link pads are contiguous so that the capture flip-flops and the short
 
 The core is L-shaped. Its northeast corner, a third of each side, is a
 placement blockage and a routing blockage on every layer, kept for the analog
-temperature sensor and supply monitor. The outline is derived from the first
-complete synthesis at 52% utilization over the L, counting macros and standard
-cells. It stays provisional until RTL freeze. The thirteen macros take the
-area shown below, from the LEF sizes of the kit.
+temperature sensor and supply monitor. The outline was fixed at RTL freeze
+from the synthesized netlist of the frozen RTL at 52% utilization over the L,
+counting macros and standard cells. The thirteen macros take the area shown
+below, from the LEF sizes of the kit.
 
 ====================== ====================== ============ ======= ==============
 Macro                  Size (um)              Area (mm2)   Count   Total (mm2)
@@ -446,39 +450,40 @@ Macro                  Size (um)              Area (mm2)   Count   Total (mm2)
 **Total**                                                  13      **4.1578**
 ====================== ====================== ============ ======= ==============
 
-The first synthesis gave 1.042 mm2 of standard cells (section 2.2), so the L
-must hold (4.158 + 1.042) / 0.52 = 10.0 mm2. The L is 8/9 of its bounding box,
-which is therefore 11.25 mm2. At the plan's aspect ratio of 0.9 the box is
-3,535.68 um wide on the 0.48 um site grid and 3,182.76 um tall on the 3.78 um
-row grid. The width holds the four buffer columns with 70 um between them and
-60 um margins (3,468 um), and the height holds the columns, the middle band
-and the coefficient stack (2,946 um). The main sizes follow in the next table.
+Synthesis of the frozen RTL gives 1.0972 mm2 of standard cells (section 2.2),
+so the L must hold (4.1578 + 1.0972) / 0.52 = 10.106 mm2. The L is 8/9 of its
+bounding box, which is therefore 11.369 mm2. At the plan's aspect ratio of 0.9
+the box is 3,554.40 um wide on the 0.48 um site grid and 3,201.66 um tall on
+the 3.78 um row grid. The width holds the four buffer columns with 70 um
+between them and 60 um margins (3,468 um), and the height holds the columns,
+the middle band and the coefficient stack (2,946 um). ``make outline`` prints
+this derivation from the synthesis report. The main sizes follow in the next
+table.
 
 ============================================== ======================================
 Item                                           Size
 ============================================== ======================================
-Core bounding box                              3,535.68 x 3,182.76 um (11.25 mm2)
-Keep-out corner (northeast third)              1,178.56 x 1,060.92 um (1.25 mm2)
-L                                              10.0 mm2
-Standard-cell area at 52%                      1.04 mm2
+Core bounding box                              3,554.40 x 3,201.66 um (11.380 mm2)
+Keep-out corner (northeast third)              1,184.64 x 1,065.96 um (1.263 mm2)
+L                                              10.117 mm2
+Utilization over the L after synthesis         51.9%
 Core origin on the die                         355.20, 355.32 um
-Die                                            4,247 x 3,894 um
+Die                                            4,265 x 3,913 um
 ============================================== ======================================
 
 The floorplan puts the corner of the keep-out on the site and row grid, at
-x 2,357.28 um and y 2,120.58 um in core coordinates, which makes it
-1,178.40 x 1,062.18 um. The die adds on each side a 35 um gap, the 180 um pad,
-the 70 um bond pad and a 70 um margin for the seal ring, 355 um in all before
-rounding to the grid. The plan's estimate of about 4.1 x 3.75 mm left out the
-bond pads. Between the corner cells the west pad row is 3,254 um long and
-holds 34 pads of 80 um (2,720 um), and the south row is 3,607 um long and
-holds 37 pads (2,960 um).
+x 2,369.76 um and y 2,135.70 um in core coordinates. The die adds on each side
+a 35 um gap, the 180 um pad, the 70 um bond pad and a 70 um margin for the
+seal ring, 355 um in all before rounding to the grid. The plan's estimate of
+about 4.1 x 3.75 mm left out the bond pads. Between the corner cells the west
+pad row is 3,273 um long and holds 34 pads of 80 um (2,720 um), and the south
+row is 3,625 um long and holds 37 pads (2,960 um).
 
-At global placement of the RTL of commit 3b8eac7 the utilization over the L is
-55.5%. The scan flip-flops add 1.6 points to it, the tie cells of the
-flip-flops without reset 0.7 and the buffers of the placer 1.1. The floorplan
-check accepts 51% to 56%. A higher figure means that the logic has grown and
-the outline must be derived again.
+Placement adds the scan flip-flops, the tie cells of the flip-flops without
+reset and the placer's buffers, about 3.4 points of utilization in all on the
+earlier outline. The floorplan check accepts 51% to 56% at global placement.
+A higher figure means that the logic has grown and the outline must be
+derived again.
 
 9.2 Placement
 -------------

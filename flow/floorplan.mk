@@ -5,8 +5,8 @@
 # Outline fixed from 52% utilization over the L (floorplan derivation).
 # The core origin leaves a 35 um gap, the 180 um pad, the 70 um bond pad
 # and 70 um for the seal ring on each side.
-export CORE_AREA = 355.20 355.32 3890.88 3538.08
-export DIE_AREA  = 0 0 4247 3894
+export CORE_AREA = 355.20 355.32 3909.60 3556.98
+export DIE_AREA  = 0 0 4265 3913
 
 export MAKE_TRACKS   = $(FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
