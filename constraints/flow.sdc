@@ -126,7 +126,7 @@ set clocked_outputs [get_ports {out_data0[*] out_data1[*] ring_out}]
 set_false_path -setup -from $clocked_inputs -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -to $clocked_outputs
 
-# In capture and shift the tester may change an input right after the
-# falling clk edge. A minimum delay on clk lets hold repair protect the flops
-# that clk reaches through the test muxes, and it adds no setup check.
-set_input_delay -clock clk -clock_fall -min 0.0 -add_delay $clocked_inputs
+# In capture and shift the tester changes an input 10 ns after the falling
+# clk edge. A minimum delay on clk lets hold repair protect the flops that
+# clk reaches through the test muxes, and it adds no setup check.
+set_input_delay -clock clk -clock_fall -min 10.0 -add_delay $clocked_inputs

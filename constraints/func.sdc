@@ -114,3 +114,11 @@ set_max_delay 11.322 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_
 set_max_delay 11.322 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ============================================================ scan inputs
+
+# link_data[7:0] also reach the scan inputs of the chain heads, which
+# scan_en held low deselects. The scan input's setup check has no scan-enable
+# condition, so the link word would otherwise be timed into those clk flops
+# as a crossing that never carries data in this mode.
+set_false_path -from [get_ports {link_data[*]}] -to [get_pins -hierarchical */SCD]
