@@ -70,7 +70,8 @@
       "+test=reset_core",
       "+test=reset_chip",
       "+test=ring",
-      "+test=shift"
+      "+test=shift",
+      "+test=shift_power"
     ]
   },
   "spec": "doc/spec.rst",

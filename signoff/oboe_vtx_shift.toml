@@ -4,12 +4,6 @@
 
 # Run with --only power,ir. The views, corners, modes and macros are those
 # of oboe_vtx.toml, whose [power] table takes the functional workload.
-#
-# The power check judges the workload's clock periods over the whole run,
-# not over the window below. The shift run loads the ring at 13 ns and runs
-# functional traffic at 11.322 ns around its 10 ns shift phase, so its
-# period items fail and the drop is not computed. scripts/shift_ir.tcl
-# stands in, with the chain simulation's activity.
 include = "signoff/oboe_vtx.limits.toml"
 design  = "design.json"
 
@@ -61,11 +55,19 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # ============================================================ power
 
-# The bench's shift run, counted from scan_en rising to the last shift
-# pulse. The feed points of the core supply pads go under sources as in
-# oboe_vtx.toml.
+# The bench's shift_power run keeps test mode and clk at 10 ns from its first
+# edge to its last, with link_clk and ring_clk low, since the group clocks
+# replace them. The window is its last 1,024 pulses, after every chain is
+# full of random data. The feed points are those of oboe_vtx.toml, printed
+# by scripts/power_sources.py, and the two files must carry the same lines.
 [power]
 mode     = "shift"
-workload = "test=shift"
-from_ns  = "shift_start_ns"
-to_ns    = "shift_end_ns"
+workload = "test=shift_power"
+from_ns  = "shift_power_from_ns"
+to_ns    = "shift_power_to_ns"
+sources.VDD = [["TopMetal2",  3963.25,  1973.25], ["TopMetal2",   412.00,  3611.25],
+               ["TopMetal2",  3335.00,  3611.25], ["TopMetal2",  2133.00,   301.75],
+               ["TopMetal2",   301.75,   439.25], ["TopMetal2",   301.75,  3564.25]]
+sources.VSS = [["TopMetal2",  3955.00,   653.65], ["TopMetal2",  3955.00,  3272.66],
+               ["TopMetal1",  1701.30,  3602.00], ["TopMetal1",   355.50,   311.00],
+               ["TopMetal1",  3892.50,   311.00], ["TopMetal2",   310.00,  1046.65]]

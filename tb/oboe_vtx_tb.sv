@@ -20,6 +20,11 @@ module oboe_vtx_tb;
   localparam int          SHIFT_LEAD       = 64;
   localparam int          SHIFT_TAIL       = 256;
   localparam int          SHIFT_GAP        = 4;
+  localparam int          SCAN_CHAINS      = 8;
+  localparam int          POWER_RESET      = 8;
+  localparam int          POWER_FILL       = 6144;
+  localparam int          POWER_WINDOW     = 1024;
+  localparam int          CHAIN_COMPARE    = 64;
   localparam int          ZERO_AFTER_RESET = 2000;
   localparam int          CAPTURE_CYCLES   = 512;
   localparam int          CAPTURE_WORDS    = 3;
@@ -236,6 +241,7 @@ module oboe_vtx_tb;
   int          ring_out_settle = 0;
   bit          shift_driving = 1'b0;
   bit          clk_stopped = 1'b0;
+  bit          link_clk_off = 1'b0;
   int          zero_left = 0;
   bit          zero_hold = 1'b0;
 
@@ -290,7 +296,7 @@ module oboe_vtx_tb;
       clk = 1'b1;
 
       #(real'(fifth) / 1000.0);
-      if (!link_stopped(cycle))
+      if (!link_clk_off && !link_stopped(cycle))
         link_clk = ~link_clk;
       cycle_checks();
 
@@ -1118,6 +1124,115 @@ module oboe_vtx_tb;
     capture_on    = 1'b1;
   endtask
 
+  // ---------------------------------------------------------------- shift power run
+  // Test mode from the first clk edge to the last, clk at 10 ns, link_clk
+  // and ring_clk held low because the group clocks replace them. Pulse c + 1
+  // after scan_en rises reaches group c % 4, so each chain shifts on every
+  // fourth pulse. The fill takes four pulses per bit of a chain of up to
+  // 1,536 flip-flops, so that every chain holds random data throughout the
+  // power window.
+  bit scan_loaded [SCAN_CHAINS][$];
+  bit scan_seen [SCAN_CHAINS][$];
+
+  function automatic logic chain_out(input int chain);
+    return chain < 4 ? out_data0[chain] : out_data1[chain - 4];
+  endfunction
+
+  // new scan_in bits for the next pulse of a group
+  task automatic load_group(input int group);
+    logic bit_in;
+    for (int chain = 2 * group; chain < 2 * group + 2; chain++) begin
+      bit_in = 1'($urandom);
+      scan_loaded[chain].push_back(bit_in);
+      link_data[chain] = bit_in;
+    end
+  endtask
+
+  // Bit k seen on a chain of length L is the bit loaded L pulses before it.
+  // The RTL ties scan_out low, since the chains are stitched on the placed
+  // database. A run in which all eight chains read zero throughout is taken
+  // as the RTL and compares nothing, but a netlist must return every chain.
+  task automatic check_chains();
+    int  pulses;
+    int  length;
+    int  zero_chains;
+    bit  fits;
+    pulses = scan_seen[0].size();
+    zero_chains = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++)
+      if (scan_seen[chain].sum() with (int'(item)) == 0)
+        zero_chains++;
+    if (zero_chains == SCAN_CHAINS) begin
+      $display("shift_power: scan_out low on all %0d chains over %0d pulses each, no chain to compare",
+               SCAN_CHAINS, pulses);
+      return;
+    end
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      length = 0;
+      for (int l = 1; l <= pulses - CHAIN_COMPARE && length == 0; l++) begin
+        fits = 1'b1;
+        for (int k = l; k < pulses && fits; k++)
+          if (scan_seen[chain][k] != scan_loaded[chain][k - l])
+            fits = 1'b0;
+        if (fits)
+          length = l;
+      end
+      if (length == 0)
+        fail($sformatf("shift_power: chain %0d does not return its scan_in bits within %0d pulses",
+                       chain, pulses - CHAIN_COMPARE));
+      $display("shift_power: chain %0d returns its scan_in bits %0d pulses later, %0d bits compared",
+               chain, length, pulses - length);
+    end
+  endtask
+
+  task automatic shift_power_run();
+    shift_driving = 1'b1;
+    link_clk_off  = 1'b1;
+    test_mode     = 1'b1;
+    scan_en       = 1'b0;
+    set_reset(1'b0);
+    set_clock(SHIFT_PERIOD_PS);
+    $display("run %s: test_mode 1, clk at %0d ps, link_clk and ring_clk low, %0d fill and %0d window cycles",
+             test_name, SHIFT_PERIOD_PS, POWER_FILL, POWER_WINDOW);
+
+    fork
+      begin
+        #(real'(2 * (POWER_RESET + POWER_FILL + POWER_WINDOW) * SHIFT_PERIOD_PS) / 1000.0);
+        fail($sformatf("watchdog: shift_power still going at %0.0f ns", $realtime));
+      end
+    join_none
+
+    // reset with every group clocked, released while clk is low
+    repeat (POWER_RESET)
+      @(negedge clk);
+    set_reset(1'b1);
+    load_group(0);
+    load_group(1);
+    @(negedge clk);
+
+    // scan_en rises at a falling edge, since at a rising edge the slot
+    // counter could take it a pulse early. A group's inputs change at the
+    // falling edge that follows its pulse, 10 ns after the pulse falls, where
+    // only another group is clocked. Its chain outputs are read before its
+    // next pulse.
+    for (int c = 0; c < POWER_FILL + POWER_WINDOW; c++) begin
+      @(negedge clk);
+      if (c == 0)
+        scan_en = 1'b1;
+      if (c == POWER_FILL)
+        $display("FIGURE shift_power_from_ns %0.3f", $realtime);
+      if ($isunknown({out_clk0, out_clk1, out_data0, out_data1, ring_out}))
+        fail($sformatf("shift_power cycle %0d: an output is X or Z", c));
+      for (int chain = 2 * (c % 4); chain < 2 * (c % 4) + 2; chain++)
+        scan_seen[chain].push_back(chain_out(chain));
+      load_group((c + 2) % 4);
+    end
+    @(negedge clk);
+    $display("FIGURE shift_power_to_ns %0.3f", $realtime);
+
+    check_chains();
+  endtask
+
   // ---------------------------------------------------------------- watchdog
   initial begin : watchdog
     real limit_ns;
@@ -1140,6 +1255,15 @@ module oboe_vtx_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 11.322;
     period_ps = int'(period_ns * 1000.0);
+
+    // shift power run, without vectors
+    if (test_name == "shift_power") begin
+      shift_power_run();
+      $display("BENCH PASS");
+      $finish;
+      @(never);
+    end
+
     case_dir = {"tests/cases/", test_name};
     $display("run %s: clk %0d ps, vectors from %s", test_name, period_ps, case_dir);
     load_vectors();
