@@ -50,7 +50,7 @@ define stage_hash
 $(STAMPS)/$(1).hash: FORCE $(foreach s,$(3),$(STAMPS)/$(s).done)
 	@mkdir -p $(STAMPS)
 	@{ echo '$(ORFS_VARS) $(TOOLS)'; cat $(2) $(foreach s,$(3),$(STAMPS)/$(s).done); } | sha256sum > $$@.new
-	@[ -e $(4) ] || rm -f $(STAMPS)/$(1).done
+	@[ -e $(4) ] || rm -f $(STAMPS)/$(1).done $$@
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -183,10 +183,9 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.hash
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/gds.done
 
-# ---------------------------------------------------------------- sign-off
-.PHONY: signoff-run
-signoff-run: $(STAMPS)/gds.done
-	signoff run signoff/oboe_vtx.toml -j $(NUM_CORES) --out build/signoff_full
+# ---------------------------------------------------------------- checks and sign-off
+include flow/checks.mk
+include flow/signoff.mk
 
 # ---------------------------------------------------------------- checks
 # Global route of the placed design, for congestion only

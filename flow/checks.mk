@@ -16,8 +16,8 @@ CHECK_ODB      ?= $(RESULTS)/$(CHECK_DB_$(CHECK_STAGE)).odb
 CHECK_SPEF     ?= $(wildcard $(RESULTS)/$(CHECK_DB_$(CHECK_STAGE)).spef)
 CHECK_WORK     := $(WORK)/checks/$(CHECK_STAGE)
 
-# Shift activity: the chain simulation's dump, which should come from the
-# final netlist at sign-off (SCAN_SIM_NETLIST)
+# Shift activity: the chain simulation's dump, which make signoff takes
+# from the final netlist (SCAN_SIM_NETLIST)
 SHIFT_VCD      ?= $(WORK)/chain_sim/shift_activity.vcd
 
 CHECK_ENV       = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_WORK=$(CHECK_WORK)

@@ -2,7 +2,7 @@
 # check_floorplan.py  placed design against floorplan and scan targets
 # ---------------------------------------------------------------------------
 #
-# check_floorplan.py [PLACED.odb [config.mk]]
+# check_floorplan.py [PLACED.odb [config.mk [GLOBAL_PLACED.odb]]]
 # Runs in OpenROAD's Python, and starts it when called from a plain one.
 
 import os
@@ -82,6 +82,11 @@ def area(box):
 def main():
     placed = sys.argv[1] if len(sys.argv) > 1 else PLACED
     settings_file = sys.argv[2] if len(sys.argv) > 2 else SETTINGS
+    # A later database (clock tree, repair, fill) is judged for utilization
+    # by the global placement database that it grew from
+    reference = sys.argv[3] if len(sys.argv) > 3 else None
+    if reference and not os.path.exists(reference):
+        sys.exit(f"check_floorplan: FAIL, no global placement database {reference}")
     if not os.path.exists(placed):
         sys.exit(f"check_floorplan: FAIL, no placed database {placed}")
     db = odb.dbDatabase.create()
@@ -147,17 +152,29 @@ def main():
 
     # ------------------------------------------------------------ utilization
     l_area = area(core) - area(notch)
-    cell_area = macro_area = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        kind = master.getType()
-        if kind == "BLOCK":
-            macro_area += master.getWidth() * master.getHeight()
-        elif kind.startswith("CORE") and not master.isFiller() and kind not in ("CORE_WELLTAP", "CORE_SPACER"):
-            cell_area += master.getWidth() * master.getHeight()
+
+    def cell_areas(cells):
+        cell_area = macro_area = 0
+        for inst in cells.getInsts():
+            master = inst.getMaster()
+            kind = master.getType()
+            if kind == "BLOCK":
+                macro_area += master.getWidth() * master.getHeight()
+            elif kind.startswith("CORE") and not master.isFiller() and kind not in ("CORE_WELLTAP", "CORE_SPACER"):
+                cell_area += master.getWidth() * master.getHeight()
+        return cell_area, macro_area
+
+    cell_area, macro_area = cell_areas(block)
+    if reference:
+        print(f"utilization over the L  {100.0 * (cell_area + macro_area) / l_area:6.2f} %  in this database, "
+              f"not judged")
+        reference_db = odb.dbDatabase.create()
+        odb.read_db(reference_db, reference)
+        cell_area, macro_area = cell_areas(reference_db.getChip().getBlock())
     utilization = 100.0 * (cell_area + macro_area) / l_area
     print(f"utilization over the L  {utilization:6.2f} %  (cells {cell_area / dbu**2 / 1e6:.4f} mm2, "
-          f"macros {macro_area / dbu**2 / 1e6:.4f} mm2, L {l_area / dbu**2 / 1e6:.4f} mm2)")
+          f"macros {macro_area / dbu**2 / 1e6:.4f} mm2, L {l_area / dbu**2 / 1e6:.4f} mm2)"
+          + (f" at global placement ({os.path.basename(reference)})" if reference else ""))
     if not UTILIZATION - UTILIZATION_LOW <= utilization <= UTILIZATION + UTILIZATION_HIGH:
         fail(f"utilization {utilization:.2f} % outside {UTILIZATION - UTILIZATION_LOW:.0f} "
              f"to {UTILIZATION + UTILIZATION_HIGH:.0f} %")

@@ -1,0 +1,186 @@
+# ---------------------------------------------------------------------------
+# signoff.mk  sign-off runs, project checks and hand-off views
+# ---------------------------------------------------------------------------
+
+# Included by the Makefile after flow/scan.mk and flow/checks.mk, whose
+# stages it runs on the final database.
+
+SIGNOFF_CONFIG  ?= signoff/oboe_vtx.toml
+SHIFT_CONFIG    ?= signoff/oboe_vtx_shift.toml
+SIGNOFF_OUT     ?= build/signoff_full
+SHIFT_OUT       ?= build/signoff_shift
+HANDOFF_DIR     ?= build/handoff
+
+# CI cannot record runs/signoff.csv, so it sets SIGNOFF_RECORD empty
+SIGNOFF_RECORD  ?= --record
+
+FINAL_ODB       := $(RESULTS)/6_final.odb
+FINAL_NETLIST   := $(RESULTS)/6_final_netlist.v
+SIGNOFF_WORK    := $(WORK)/signoff
+VERDICTS        := $(SIGNOFF_WORK)/verdicts
+HANDOFF         := $(abspath $(HANDOFF_DIR))
+PARASITICS      := $(abspath $(SIGNOFF_OUT))/parasitics
+SIGNOFF_SDC     := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+SLOW_CORNER     := slow_1p08V_125C
+FAST_CORNER     := fast_1p32V_m40C
+
+# Everything besides the layout that the sign-off runs read
+SIGNOFF_READS   := signoff/oboe_vtx.limits.toml design.json $(RTL_FILES) $(SIGNOFF_SDC) \
+                   $(wildcard signoff/pending tb/pending tb/*.sv tests/cases/*/* doc/spec.rst \
+                   model/oboe_model/*.py)
+
+# The configurations name their views by path. Run on another FLOW_WORK,
+# they would judge and record the chip in build/flow, so that is refused.
+views_named      = grep -q '"$(patsubst $(CURDIR)/%,%,$(FINAL_ODB))"' $(1) \
+                   || { echo "$(1) does not judge $(FINAL_ODB)"; exit 1; }
+
+# ---------------------------------------------------------------- final netlist
+$(eval $(call stage_hash,final_netlist,flow/final_netlist.tcl,final,$(FINAL_NETLIST)))
+
+$(STAMPS)/final_netlist.done: $(STAMPS)/final_netlist.hash
+	mkdir -p $(SIGNOFF_WORK)
+	$(FLOW_ENV) NETLIST_ODB=$(FINAL_ODB) NETLIST_OUT=$(FINAL_NETLIST) \
+	  $(OPENROAD) flow/final_netlist.tcl | tee $(LOGS)/6_3_final_netlist.log
+	test -s $(FINAL_NETLIST)
+	cp $< $@
+
+# The scan stages take the final views when make signoff passes them
+ifeq ($(SCAN_SIM_NETLIST),$(FINAL_NETLIST))
+$(STAMPS)/chain_sim.hash: $(STAMPS)/final_netlist.done
+endif
+ifeq ($(SCAN_CHECK_ODB),$(FINAL_ODB))
+$(STAMPS)/check_scan.hash: $(STAMPS)/final.done
+endif
+
+.PHONY: final-netlist
+final-netlist: $(STAMPS)/final_netlist.done
+
+# ---------------------------------------------------------------- reset X check
+$(eval $(call stage_hash,x_check,scripts/x_check.sh tb/x_check/x_check_tb.sv $(RTL_FILES),,build/tb/x_check/sim.log))
+
+$(STAMPS)/x_check.done: $(STAMPS)/x_check.hash
+	mkdir -p $(SIGNOFF_WORK)
+	scripts/x_check.sh | tee $(SIGNOFF_WORK)/x_check.log
+	cp $< $@
+
+# ---------------------------------------------------------------- floorplan check
+# Utilization is judged at global placement, where its band is defined
+$(eval $(call stage_hash,check_floorplan_final,scripts/check_floorplan.py \
+  $(addprefix flow/,config.mk synth.mk floorplan.mk place.mk cts.mk route.mk) $(FINAL_ODB) \
+  $(RESULTS)/3_3_place_gp.odb,final,$(REPORTS)/check_floorplan_final.txt))
+
+$(STAMPS)/check_floorplan_final.done: $(STAMPS)/check_floorplan_final.hash
+	openroad -no_init -exit -python scripts/check_floorplan.py $(FINAL_ODB) flow/config.mk \
+	  $(RESULTS)/3_3_place_gp.odb | tee $(REPORTS)/check_floorplan_final.txt
+	cp $< $@
+
+.PHONY: x-check check-floorplan-final
+x-check: $(STAMPS)/x_check.done
+check-floorplan-final: $(STAMPS)/check_floorplan_final.done
+
+# ---------------------------------------------------------------- sign-off runs
+$(eval $(call stage_hash,signoff_full,$(SIGNOFF_CONFIG) $(SIGNOFF_READS),gds,$(SIGNOFF_OUT)/report.json))
+
+$(STAMPS)/signoff_full.done: $(STAMPS)/signoff_full.hash
+	$(call views_named,$(SIGNOFF_CONFIG))
+	mkdir -p $(SIGNOFF_WORK)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+	  2>&1 | tee $(SIGNOFF_WORK)/signoff_full.log
+	cp $< $@
+
+# Shift-mode power and drop. Never recorded: with --only, --record would
+# replace the power and ir figures of runs/signoff.csv with shift-mode ones.
+$(eval $(call stage_hash,signoff_shift,$(SHIFT_CONFIG) $(SIGNOFF_READS),gds,$(SHIFT_OUT)/report.json))
+
+$(STAMPS)/signoff_shift.done: $(STAMPS)/signoff_shift.hash
+	$(call views_named,$(SHIFT_CONFIG))
+	mkdir -p $(SIGNOFF_WORK)
+	signoff run $(SHIFT_CONFIG) --only power,ir -j $(NUM_CORES) --out $(SHIFT_OUT) \
+	  2>&1 | tee $(SIGNOFF_WORK)/signoff_shift.log
+	cp $< $@
+
+.PHONY: signoff-full signoff-shift
+signoff-full: $(STAMPS)/signoff_full.done
+signoff-shift: $(STAMPS)/signoff_shift.done
+
+# ---------------------------------------------------------------- sign-off
+SIGNOFF_CHECKS  := x_check check_scan check_floorplan_final check_clocks_final check_hold_final \
+                   chain_sim check_shift_ir_final signoff_shift signoff_full
+SIGNOFF_RTL     := x_check
+SIGNOFF_VARS    := CHECK_STAGE=final SCAN_SIM_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_ODB=$(FINAL_ODB)
+SIGNOFF_FLAGS   := --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_VARS)
+
+SIGNOFF_LOG.flow                  := $(LOGS)
+SIGNOFF_LOG.x_check               := $(SIGNOFF_WORK)/x_check.log
+SIGNOFF_LOG.check_scan            := $(REPORTS)/check_scan.txt
+SIGNOFF_LOG.check_floorplan_final := $(REPORTS)/check_floorplan_final.txt
+SIGNOFF_LOG.check_clocks_final    := $(REPORTS)/check_clocks_final.txt
+SIGNOFF_LOG.check_hold_final      := $(REPORTS)/check_hold_final.txt
+SIGNOFF_LOG.chain_sim             := $(LOGS)/3_9_chain_sim.log
+SIGNOFF_LOG.check_shift_ir_final  := $(REPORTS)/check_shift_ir_final.txt
+SIGNOFF_LOG.signoff_shift         := $(SIGNOFF_WORK)/signoff_shift.log
+SIGNOFF_LOG.signoff_full          := $(SIGNOFF_WORK)/signoff_full.log
+
+.PHONY: signoff-flow
+signoff-flow: $(STAMPS)/gds.done $(STAMPS)/final_netlist.done
+	@mkdir -p $(VERDICTS) && touch $(VERDICTS)/flow
+
+# A verdict file is made only when its check's stamp is current in this run
+$(addprefix $(VERDICTS)/,$(SIGNOFF_CHECKS)): $(VERDICTS)/%: $(STAMPS)/%.done
+	@mkdir -p $(VERDICTS) && touch $@
+
+summary_line     = verdict=FAIL; said=; \
+                   if [ -e $(VERDICTS)/$(1) ]; then \
+                     verdict=PASS; said=$$(tail -n 1 $(SIGNOFF_LOG.$(1)) 2>/dev/null | grep '^SIGNOFF ' || true); \
+                   else failed=1; $(if $(filter $(1),flow $(SIGNOFF_RTL)),,\
+                     [ -e $(VERDICTS)/flow ] || said="not run, the flow did not finish";) fi; \
+                   printf '%-4s  %-22s %s\n' $$verdict $(1) "$${said:-$(SIGNOFF_LOG.$(1))}";
+
+# The flow is built first and never with -k, which would otherwise reach
+# the flow's own make and run later steps after a failed one. The checks are
+# made in a second make, which also lets checks.mk find the final SPEF
+# when it reads it. If the flow fails, only the checks that do not read
+# it are run.
+.PHONY: signoff
+signoff:
+	@rm -rf $(VERDICTS) && mkdir -p $(VERDICTS)
+	$(MAKE) $(SIGNOFF_FLAGS) -S signoff-flow && checks="$(SIGNOFF_CHECKS)" || checks="$(SIGNOFF_RTL)"; \
+	  $(MAKE) $(SIGNOFF_FLAGS) -k $$(printf '$(VERDICTS)/%s ' $$checks) || true
+	@echo "Sign-off of oboe_vtx"; \
+	  failed=0; \
+	  $(foreach check,flow $(SIGNOFF_CHECKS),$(call summary_line,$(check))) \
+	  exit $$failed
+
+# ---------------------------------------------------------------- hand-off views
+# One OpenROAD session a corner: with both corners loaded, the fast view
+# takes the slow clock-to-output. The views are written from the func
+# constraints without set_driving_cell, which write_timing_model would
+# otherwise count into every arc.
+$(eval $(call stage_hash,handoff,flow/views.tcl $(FUNC_SDC) $(SIGNOFF_SDC),gds final_netlist signoff_full,\
+  $(HANDOFF)/oboe_vtx.gds))
+
+VIEW_ENV        := VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(SIGNOFF_WORK)/views.sdc
+
+# Written aside and moved in whole, so that a failed run leaves no partial set
+HANDOFF_NEW     := $(HANDOFF).new
+
+$(STAMPS)/handoff.done: $(STAMPS)/handoff.hash
+	rm -rf $(HANDOFF_NEW) && mkdir -p $(HANDOFF_NEW)/sdc $(SIGNOFF_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(SIGNOFF_WORK)/views.sdc
+	$(VIEW_ENV) VIEW_LIBS=$(call ORFS_VAR,SLOW_LIB_FILES) VIEW_SPEF=$(PARASITICS)/$(SLOW_CORNER).spef \
+	  VIEW_LIB=$(HANDOFF_NEW)/oboe_vtx_$(SLOW_CORNER).lib VIEW_LEF=$(HANDOFF_NEW)/oboe_vtx.lef \
+	  $(OPENROAD) flow/views.tcl | tee $(LOGS)/7_1_views_slow.log
+	$(VIEW_ENV) VIEW_LIBS=$(call ORFS_VAR,FAST_LIB_FILES) VIEW_SPEF=$(PARASITICS)/$(FAST_CORNER).spef \
+	  VIEW_LIB=$(HANDOFF_NEW)/oboe_vtx_$(FAST_CORNER).lib \
+	  $(OPENROAD) flow/views.tcl | tee $(LOGS)/7_2_views_fast.log
+	cp $(RESULTS)/6_final.gds $(HANDOFF_NEW)/oboe_vtx.gds
+	cp $(FINAL_NETLIST) $(HANDOFF_NEW)/oboe_vtx.v
+	for spef in $(PARASITICS)/*.spef; do cp $$spef $(HANDOFF_NEW)/oboe_vtx_$$(basename $$spef); done
+	cp $(SIGNOFF_SDC) $(HANDOFF_NEW)/sdc/
+	cp $(REPORTS)/scan_chain_map.rst $(HANDOFF_NEW)/
+	cd $(HANDOFF_NEW) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)
+	cp $< $@
+
+.PHONY: handoff
+handoff: $(STAMPS)/handoff.done
