@@ -37,7 +37,7 @@ foreach view {func shift} {
   for {set group 0} {$group < 4} {incr group} {
     set values {}
     foreach sink [clock_sinks [[[group_gate $group] findITerm GCLK] getNet]] {
-      set inst [[$block findITerm $sink] getInst]
+      set inst [[db_iterm $sink] getInst]
       if {[[$inst getMaster] getType] eq "BLOCK" || [is_clock_gate $inst]} {
         continue
       }

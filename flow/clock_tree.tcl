@@ -42,6 +42,12 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The database term of a pin, by its database name (bus brackets escaped,
+# which get_pins takes literally)
+proc db_iterm {name} {
+  return [sta::sta_to_db_pin [get_pins $name]]
+}
+
 # Sink pins (instance/pin) below a net, through every clock cell
 proc clock_sinks {net} {
   set sinks {}

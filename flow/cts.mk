@@ -26,9 +26,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold is repaired at both corners with margin, since a 0.03 ns margin left
-# nothing at sign-off.
+# nothing at sign-off. A margin of 0.35 ns, tried against the routed
+# chip's misses, put 19,763 endpoints under repair.
 export HOLD_SLACK_MARGIN  = 0.10
 export SETUP_SLACK_MARGIN = 0.05
+
+# Timing repair keeps every buffer: removing them left single gates on
+# 300 um wires with 5.8 ns of slew that nothing repaired later.
+export SKIP_BUFFER_REMOVAL = 1
 
 # The stock stage unsets SDC_FILE before the post hook
 export CTS_SDC_FILE = $(SDC_FILE)

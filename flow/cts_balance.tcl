@@ -97,20 +97,21 @@ proc clear_of_macros {x y} {
 # Puts a new cell of the given master between a pin and its net
 proc insert_before {pin_name master kind} {
   set pin [get_pins $pin_name]
-  set iterm [[ord::get_db_block] findITerm $pin_name]
+  set iterm [db_iterm $pin_name]
   lassign [location $iterm] x y
   set cell [insert_buffer -buffer_cell $master -load_pins $pin -buffer_name clkbal_${kind}_ \
     -location [list [microns $x] [microns $y]]]
   return [get_full_name $cell]
 }
 
-# Delay cells by their delay at the slow corner ahead of a clock buffer,
-# slightly under the measured values so that trimming rarely overshoots
+# Delay cells by their delay at the slow corner ahead of a large clock
+# buffer. Table values of 0.58 ns for the longest cell left a quarter of
+# the leaves over the window, so these are as measured in the tree.
 set delay_cells {
-  sg13g2_dlygate4sd3_1 0.58
-  sg13g2_dlygate4sd1_1 0.32
-  sg13g2_buf_2         0.12
-  sg13g2_buf_1         0.08
+  sg13g2_dlygate4sd3_1 0.66
+  sg13g2_dlygate4sd1_1 0.36
+  sg13g2_buf_2         0.13
+  sg13g2_buf_1         0.09
 }
 
 # Puts delay cells ahead of a pin for a shortfall in ns, largest first
@@ -184,7 +185,7 @@ proc best_tap {points x y target {reach_um 1e9} {lead 0.15} {exclude ""}} {
 # followed by a fresh parasitics estimate before any buffer is inserted.
 proc join_tap {pin_name point} {
   set net_name [[lindex $point 0] getName]
-  set iterm [[ord::get_db_block] findITerm $pin_name]
+  set iterm [db_iterm $pin_name]
   if {[$iterm getNet] ne "NULL"} {
     disconnect_pin [[$iterm getNet] getName] [get_pins $pin_name]
   }
@@ -197,7 +198,7 @@ proc build_chain {pin_name point mode} {
   global hop_um chain_buffer anchor_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [location [$block findITerm $pin_name]] px py
+  lassign [location [db_iterm $pin_name]] px py
   lassign $point net tx ty
 
   # Chain points from the tap along x, then along y
@@ -344,11 +345,11 @@ proc trim_rounds {} {
         if {![dict exists $points [$root getName]]} {
           dict set points [$root getName] [tap_points $root]
         }
-        lassign [location [$block findITerm $pin]] x y
+        lassign [location [db_iterm $pin]] x y
         set point [best_tap [dict get $points [$root getName]] $x $y [expr {$target + $shortfall}] \
           $leaf_reach 0.1 [lindex [split $pin /] 0]]
         if {$point ne ""} {
-          disconnect_pin [[[$block findITerm $pin] getNet] getName] [get_pins $pin]
+          disconnect_pin [[[db_iterm $pin] getNet] getName] [get_pins $pin]
           connect_pin [[lindex $point 0] getName] [get_pins $pin]
           incr moved
         }
@@ -362,13 +363,11 @@ proc trim_rounds {} {
       if {$shortfall > $trim_window} {
         # Delay goes ahead of the anchor buffer where there is one
         set trim_pin $pin
-        set driver [[[$block findITerm $pin] getNet] getFirstOutput]
+        set driver [[[db_iterm $pin] getNet] getFirstOutput]
         if {$driver ne "NULL" && [string match clkbal_anchor_* [[$driver getInst] getName]]} {
           set trim_pin "[[$driver getInst] getName]/A"
         }
-        # Four fifths of the shortfall per round, since the cells' real
-        # delay ahead of a large clock buffer runs above the table's
-        incr changes [add_delay $trim_pin [expr {0.8 * $shortfall}]]
+        incr changes [add_delay $trim_pin $shortfall]
       }
     }
     balance_estimate
@@ -481,7 +480,7 @@ dict for {group list} [dict get $leaves] {
   foreach leaf $list {
     lassign $leaf pin
     set latencies {}
-    foreach load [input_loads [clock_cell_output [[$block findITerm $pin] getInst]]] {
+    foreach load [input_loads [clock_cell_output [[db_iterm $pin] getInst]]] {
       lappend latencies [clock_latency [pin_name $load] $clk_half]
     }
     set offset [expr {[mean $latencies] - $common}]
@@ -496,7 +495,7 @@ dict for {group list} [dict get $leaves] {
     if {![dict exists $group_points $group]} {
       dict set group_points $group [tap_points $root]
     }
-    lassign [location [$block findITerm $pin]] x y
+    lassign [location [db_iterm $pin]] x y
     set point [best_tap [dict get $group_points $group] $x $y $target $leaf_reach 0.1 \
       [lindex [split $pin /] 0]]
     if {$point eq ""} {

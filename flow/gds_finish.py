@@ -57,6 +57,7 @@ seal_offset = float(globals().get("seal_offset", 70.0))
 frame = pya.Region(die.enlarged(-um(seal_offset + 5.0), -um(seal_offset + 5.0)))
 
 cell_boxes = pya.Region()
+logic_boxes = pya.Region()
 macro_boxes = pya.Region()
 pad_boxes = pya.Region()
 for instance in top.each_inst():
@@ -68,8 +69,11 @@ for instance in top.each_inst():
         pad_boxes.insert(box)
     elif name.startswith("RM_IHPSG13"):
         macro_boxes.insert(box)
+    if not name.startswith("sg13g2_fill_"):
+        logic_boxes.insert(box)
     cell_boxes.insert(box)
 cell_boxes.merge()
+logic_boxes.merge()
 macro_boxes.merge()
 pad_boxes.merge()
 log(f"{cell_boxes.count()} cell outline groups, {macro_boxes.count()} SRAMs, {pad_boxes.count()} pad ring parts")
@@ -86,19 +90,22 @@ class FreeReceiver(pya.TileOutputReceiver):
             self.parts.append(obj.dup())
 
 
-def make_fill_cell(name, number, side, pitch):
+def make_fill_cell(name, number, width, height, pitch_x, pitch_y):
     cell = layout.create_cell(name)
-    margin = (pitch - side) / 2.0
-    cell.shapes(layer(number, 22)).insert(pya.Box(um(margin), um(margin), um(margin + side), um(margin + side)))
-    return cell, pya.Box(0, 0, um(pitch), um(pitch))
+    x = (pitch_x - width) / 2.0
+    y = (pitch_y - height) / 2.0
+    cell.shapes(layer(number, 22)).insert(pya.Box(um(x), um(y), um(x + width), um(y + height)))
+    return cell, pya.Box(0, 0, um(pitch_x), um(pitch_y))
 
 
-def wiring(number, datatype, skip_cells):
+def wiring(number, datatype, skip_cells, keep_cells=()):
     # Shapes of a layer at the top and in via cells, without the cells
     # whose outlines are kept clear anyway
     shapes = top.begin_shapes_rec(layer(number, datatype))
     for pattern in skip_cells:
         shapes.unselect_cells(pattern)
+    for pattern in keep_cells:
+        shapes.select_cells(pattern)
     return shapes
 
 
@@ -133,22 +140,28 @@ def fill(label, keep_script, inputs, passes):
 # Squares of 4 um on a 5.5 um pitch, then 1 um on a 1.9 um pitch, at least
 # 0.45 um from any metal of the same layer (MFil.c asks 0.42). The large
 # squares alone give 53%, under the 60% ceiling. Metal1 to Metal4 stay off
-# the SRAMs, which block them.
-# Standard cells hold metal on Metal1 only, so Metal1 fill also stays off
-# every cell outline and the other layers need not look inside the cells.
+# the SRAMs, which block them. Metal1 and Metal2 came out at 33% and 30%
+# with these two sizes, so they also get 0.6 um squares on a 1.1 um pitch.
+# Standard cells hold metal on Metal1 only: Metal1 fill stays off every
+# logic cell and fills over the row fill cells between their rails, and the
+# other layers need not look inside the cells.
 standard = ["sg13g2_*"]
 for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
     skip = standard + (["RM_IHPSG13_*"] if name != "Metal5" else [])
-    inputs = {"drawn": wiring(number, 0, skip), "pins": wiring(number, 2, skip),
+    rows = ["sg13g2_fill_*"] if name == "Metal1" else []
+    inputs = {"drawn": wiring(number, 0, skip, rows), "pins": wiring(number, 2, skip, rows),
               "nofill": wiring(number, 23, skip), "pads": pad_boxes, "macros": macro_boxes,
-              "cells": cell_boxes}
+              "logic": logic_boxes}
     keep = "(drawn + pins).sized(450) + nofill + pads"
     if name != "Metal5":
         keep += " + macros.sized(1000)"
     if name == "Metal1":
-        keep += " + cells.sized(450)"
-    fill(name, keep, inputs, [make_fill_cell(f"fill_{name}_4", number, 4.0, 5.5),
-                              make_fill_cell(f"fill_{name}_1", number, 1.0, 1.9)])
+        keep += " + logic.sized(450)"
+    passes = [make_fill_cell(f"fill_{name}_4", number, 4.0, 4.0, 5.5, 5.5),
+              make_fill_cell(f"fill_{name}_1", number, 1.0, 1.0, 1.9, 1.9)]
+    if name in ("Metal1", "Metal2"):
+        passes.append(make_fill_cell(f"fill_{name}_06", number, 0.6, 0.6, 1.1, 1.1))
+    fill(name, keep, inputs, passes)
 
 # ============================================================ top metal
 # Squares of 8 um on an 11 um pitch, 3.5 um from the grid (TMnFil.c asks 3)
@@ -156,14 +169,25 @@ for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
     inputs = {"drawn": wiring(number, 0, standard), "pins": wiring(number, 2, standard),
               "nofill": wiring(number, 23, standard), "pads": pad_boxes}
     fill(name, "(drawn + pins).sized(3500) + nofill + pads", inputs,
-         [make_fill_cell(f"fill_{name}_8", number, 8.0, 11.0)])
+         [make_fill_cell(f"fill_{name}_8", number, 8.0, 8.0, 11.0, 11.0)])
 
-# ============================================================ active
-# Squares of 3.4 um on a 5 um pitch, off every cell by 1.2 um, which covers
-# the spacing to Activ, GatPoly, Cont, NWell and TRANS inside the cells.
-fill("Activ", "cells.sized(1200) + nofill + pads",
-     {"cells": cell_boxes, "nofill": wiring(1, 23, standard), "pads": pad_boxes},
-     [make_fill_cell("fill_Activ_3", 1, 3.4, 5.0)])
+# ============================================================ active and poly
+# Device layers stay 1.2 um off every cell, which covers the spacing to
+# Activ, GatPoly, Cont, NWell and TRANS inside the cells (AFil.c to e,
+# GFil.d and e). As in the kit's own filler, each Activ square of 3.4 um
+# carries a GatPoly bar of 5 x 1.4 um across it, 0.8 um past either edge
+# (GFil.j asks 0.18), on a 5.8 x 4.2 um pitch: 47% Activ and 29% GatPoly
+# where nothing else is. Squares alone on a 5 um pitch left the chip at
+# 33.6% Activ and 12.5% GatPoly, under the 35% and 15% floors. What the
+# pairs leave gets Activ squares of 1.6 um on a 2.4 um pitch.
+pair = layout.create_cell("fill_ActivGatPoly")
+pair.shapes(layer(1, 22)).insert(pya.Box(um(1.2), um(0.4), um(4.6), um(3.8)))
+pair.shapes(layer(5, 22)).insert(pya.Box(um(0.4), um(1.4), um(5.4), um(2.8)))
+fill("Activ and GatPoly", "cells.sized(1200) + nofill + nopoly + pads",
+     {"cells": cell_boxes, "nofill": wiring(1, 23, standard), "nopoly": wiring(5, 23, standard),
+      "pads": pad_boxes},
+     [(pair, pya.Box(0, 0, um(5.8), um(4.2))),
+      make_fill_cell("fill_Activ_16", 1, 1.6, 1.6, 2.4, 2.4)])
 
 layout.write(output)  # noqa: F821
 log(f"wrote {output}")  # noqa: F821
