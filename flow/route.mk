@@ -6,6 +6,14 @@
 # before global routing, so that the placer never sees them.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
+# No repair at global route. With both corners in one session the sample
+# clock takes the slow latency up to its divider at the fast corner too, so
+# repair chased hold misses of -6.1 ns at the out_ddr scan inputs that the
+# one-corner sign-off sessions do not have, ten endpoints every four
+# minutes. Slew, capacitance, setup and hold are repaired on the routed
+# database in the ECO stage, one corner at a time.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Decap cells break Metal1 spacing (M1.b), so the rows get plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
