@@ -31,12 +31,11 @@ set_load 10.0 [all_outputs]
 # ============================================================ ports
 
 # Every port is timed on clk, 10 ns each way, rst_n and sym_strobe included,
-# since the tester drives them in step with the pulse. Inputs change 10 ns
-# after the falling edge of the pulse, as in shift, which is after the pulse
-# has passed the whole tree.
+# since the tester drives them in step with the pulse. Inputs change after
+# the falling edge of the pulse, as in shift.
 set clocked_inputs [get_ports {link_data[*] link_ctl[*] ring_frame ring_in rst_n sym_strobe}]
 set_input_delay -clock clk -clock_fall -max 10.0 $clocked_inputs
-set_input_delay -clock clk -clock_fall -min 10.0 $clocked_inputs
+set_input_delay -clock clk -clock_fall -min 0.0 $clocked_inputs
 
 set_output_delay -clock clk -max 10.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]

@@ -47,8 +47,8 @@ set_load 10.0 [all_outputs]
 # ============================================================ ports by group
 
 # Every port is timed on the shift clock of the group that it serves, 10 ns
-# each way. Inputs change 10 ns after the falling edge of the group's pulse,
-# so that the falling-edge flops at the chain heads see them settled. Chain c
+# each way. Inputs change after the falling edge of the group's pulse, so
+# that the falling-edge flops at the chain heads see them settled. Chain c
 # takes link_data[c] and drives out_data0[c] (c < 4) or out_data1[c - 4],
 # and belongs to group c / 2.
 foreach chain {0 1 2 3 4 5 6 7} {
@@ -57,7 +57,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
     set scan_in [get_ports "link_data\[$chain\]"]
     set scan_out [get_ports "$bus\[[expr {$chain % 4}]\]"]
     set_input_delay -clock shift_clk$group -clock_fall -max 10.0 $scan_in
-    set_input_delay -clock shift_clk$group -clock_fall -min 10.0 $scan_in
+    set_input_delay -clock shift_clk$group -clock_fall -min 0.0 $scan_in
     set_output_delay -clock shift_clk$group -max 10.0 $scan_out
     set_output_delay -clock shift_clk$group -min 0.0 $scan_out
 }
@@ -68,7 +68,18 @@ for {set bit 8} {$bit < 24} {incr bit} {
     lappend group0_inputs [get_ports "link_data\[$bit\]"]
 }
 set_input_delay -clock shift_clk0 -clock_fall -max 10.0 $group0_inputs
-set_input_delay -clock shift_clk0 -clock_fall -min 10.0 $group0_inputs
+set_input_delay -clock shift_clk0 -clock_fall -min 0.0 $group0_inputs
+
+# The link inputs also reach the D inputs of the falling-edge capture flops,
+# which scan_en deselects in shift. Those inputs change right at the edge
+# that these flops sample, and a hold fix there would eat the functional
+# link window, so the D inputs take no hold check from the ports in shift.
+# scripts/check_scan.py proves on the final database that every chained
+# flop takes SCE from the scan_en pad, so no D input is selected here.
+set link_inputs [get_ports {link_data[*] link_ctl[*]}]
+set falling_flops [get_cells -hierarchical {*u_link_rx?second_data* *u_link_rx?second_ctl*}]
+set falling_capture [get_pins -of_objects $falling_flops -filter "lib_pin_name == D"]
+set_false_path -hold -from $link_inputs -to $falling_capture
 
 # Group 2: output registers and forwarded clocks
 set group2_outputs [get_ports {out_clk0 out_clk1}]
@@ -80,7 +91,7 @@ set_output_delay -clock shift_clk2 -min 0.0 $group2_outputs
 
 # Group 3: register ring
 set_input_delay -clock shift_clk3 -clock_fall -max 10.0 [get_ports {ring_frame ring_in}]
-set_input_delay -clock shift_clk3 -clock_fall -min 10.0 [get_ports {ring_frame ring_in}]
+set_input_delay -clock shift_clk3 -clock_fall -min 0.0 [get_ports {ring_frame ring_in}]
 set_output_delay -clock shift_clk3 -max 10.0 [get_ports ring_out]
 set_output_delay -clock shift_clk3 -min 0.0 [get_ports ring_out]
 
@@ -91,6 +102,9 @@ set_output_delay -clock shift_clk3 -min 0.0 [get_ports ring_out]
 # such a path in shift: scan_en deselects every D input and holds the macros
 # and clock-gate enables, and no chain crosses a group. Two cycles keep a
 # bound on these paths, and the hold check stays at its own edge.
+# scripts/check_scan.py proves both structural facts on the final database:
+# every chained flop takes SCE from the scan_en pad, and every chain stays
+# inside one group.
 foreach group {0 1 2 3} {
     set others [get_clocks [lsearch -all -inline -not {shift_clk0 shift_clk1 shift_clk2 shift_clk3} shift_clk$group]]
     set_multicycle_path 2 -setup -from [get_clocks shift_clk$group] -to $others

@@ -52,8 +52,8 @@ Port                  Dir Width Side Function and timing
 ===================== === ===== ==== ===================================================================
 
 In shift and capture every port has 10 ns of input and output delay on its
-test clock. The tester changes an input 10 ns after the falling edge of that
-clock and samples an output 10 ns before its next rising edge.
+test clock. An input may change from the falling edge of that clock to 10 ns
+after it, and an output is sampled 10 ns before the next rising edge.
 
 3 Link
 ======

@@ -89,17 +89,24 @@ mean of the port registers (1.2 ns allowed).
 ========================
 
 Timing repair keeps every buffer (``SKIP_BUFFER_REMOVAL``), clock nets over a
-fanout of 8 are split before the balance, the slot counter flops are clocked
-at the group registers' latency, and trim cells use delays measured in the
-tree. The test-mode constraints had let the inputs change right after the
-falling edge of the test clock, while the interface specification (section 2)
-gives every port 10 ns of input delay on its test clock in shift and capture.
-The shift, capture and flow constraints now take 10 ns as the minimum too,
-which covers the shift hold at the chain heads, the capture hold at the link
-capture registers and the removal on ``rst_n``, and the shift constraints lose
-their hold exception on the link capture registers. The func constraints
-get a false path from the link pins to the scan inputs, which ``scan_en``
-deselects in that mode.
+fanout of 8 are split before the balance, and trim cells use delays measured
+in the tree. The func constraints get a false path from the link pins to the
+scan inputs, which ``scan_en`` deselects in that mode. The falling-edge link
+capture registers and the slot counter are listed as registers clocked apart,
+with their reasons.
+
+A minimum input delay of 10 ns after the falling test clock edge was tried in
+the shift and capture constraints. The early sign-off run rejected it, since
+the specification's test-mode port limit asks for a minimum of at most 0 ns::
+
+   fail input_delay/capture: link_ctl[0], link_ctl[1], link_data[0] and 27 more: [10, 10] ns as written at slow_1p08V_125C (min at most 0, max at least 10)
+
+The test constraints keep a minimum of 0 ns. The chain heads' scan input
+branches are given delay cells against the shift constraints in the ECO
+stage on the routed database. The capture-mode hold on the D pins of the
+falling-edge link capture registers cannot be met by delay, which would close
+the functional link window, and needs those registers to hold their value in
+test mode (an RTL change).
 
 5 Not Reported
 ==============
