@@ -24,4 +24,8 @@ P3    61fe174   scan       -2.66     -56.7     \-         \-        \-     1.097
 C5    61fe174   cts        0.366     0         0.091      \-        \-     1.640       cts_1.rst
 G1    61fe174   grt        0.324     0         0.085      0         \-     1.657       cts_1.rst
 R1    9333c23   gds        \-        \-        \-         \-        0      \-          route_1.rst
+S1    9333c23   signoff    0.681     \-        -0.430     \-        \-     \-          signoff_1.rst
+P4    8f53851   scan       -2.61     -51.4     \-         \-        \-     1.097       cts_2.rst
+C6    b89e825   cts        \-        \-        \-         \-        \-     1.598       cts_2.rst
+G2    6a5dd61   grt        \-        \-        \-         0         \-     1.598       cts_2.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
