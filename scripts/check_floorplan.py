@@ -75,6 +75,31 @@ def overlaps(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
 
+def wire_in(wire, box):
+    # Segments between the points of each path of a routed wire
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return False
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            last = None
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            x, y = point[0], point[1]
+            if last is not None:
+                x1, x2 = sorted((last[0], x))
+                y1, y2 = sorted((last[1], y))
+                if x1 < box.xMax() and box.xMin() < x2 + 1 and y1 < box.yMax() and box.yMin() < y2 + 1:
+                    return True
+            elif box.xMin() < x < box.xMax() and box.yMin() < y < box.yMax():
+                return True
+            last = (x, y)
+
+
 def area(box):
     return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
 
@@ -145,10 +170,8 @@ def main():
                     fail(f"supply wire of {net.getName()} in the notch")
                     break
         wire = net.getWire()
-        if wire is not None:
-            box = wire.getBBox()
-            if box is not None and overlaps(box, notch):
-                fail(f"wire of {net.getName()} in the notch")
+        if wire is not None and wire_in(wire, notch):
+            fail(f"wire of {net.getName()} in the notch")
 
     # ------------------------------------------------------------ utilization
     l_area = area(core) - area(notch)

@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# eco.mk  post-route timing ECO settings of oboe_vtx
+# ---------------------------------------------------------------------------
+
+# Included by the Makefile, whose paths and ORFS_VAR it uses. The stage reads
+# the routed chip and writes 5_4_eco.odb with its SPEF beside it. The final
+# stage starts from that database.
+ECO_INPUT          = $(RESULTS)/5_route.odb
+ECO_OUTPUT         = $(RESULTS)/5_4_eco.odb
+ECO_REPORT         = $(REPORTS)/5_4_eco.rpt
+ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl
+
+# ---------------------------------------------------------------- margins
+# Hold is repaired to 0.05 ns at both corners. Hold buffers, old and new,
+# stay under 8% of the standard-cell area, well inside the specification's
+# 10%. Where the router redraws a clock wire beside a repaired net, a clock
+# pin's arrival may move by 0.010 ns at most, a fifth of the hold margin.
+ECO_HOLD_MARGIN   ?= 0.05
+ECO_SETUP_MARGIN  ?= 0.0
+ECO_HOLD_AREA_CAP ?= 8
+ECO_CLOCK_DRIFT   ?= 0.010
+ECO_ANTENNA_ROUNDS ?= 3
+
+# ---------------------------------------------------------------- environment
+# FLOW_ENV gives RESULTS, REPORTS and SLOW_LIB_FILES. The rest comes from the
+# ORFS configuration, so that the stage reads the views and cells that the
+# other stages read.
+ECO_ENV = ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_REPORT=$(ECO_REPORT) \
+          ECO_SDC=$(abspath $(FLOW_SDC)) ECO_ROUTE_TCL=$(abspath flow/route_layers.tcl) \
+          ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+          ECO_HOLD_AREA_CAP=$(ECO_HOLD_AREA_CAP) ECO_CLOCK_DRIFT=$(ECO_CLOCK_DRIFT) \
+          ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_THREADS=$(NUM_CORES) \
+          CORNERS=$(call ORFS_VAR,CORNERS) \
+          FAST_LIB_FILES=$(call ORFS_VAR,FAST_LIB_FILES) \
+          FILL_CELLS=$(call ORFS_VAR,FILL_CELLS) \
+          DONT_USE_CELLS=$(call ORFS_VAR,DONT_USE_CELLS) \
+          RCX_RULES=$(call ORFS_VAR,RCX_RULES)
