@@ -227,11 +227,45 @@ dict for {name net} $clock_nets {
   dict set touch_before net $name [$net isDoNotTouch]
   $net setDoNotTouch 1
 }
+# Only the cells that drive a clock net are held here. A register held
+# dont_touch stops every buffer on its data nets (RSZ-3006), and a resized
+# one fails the comparison at the end.
+set held_cells 0
+set clock_sinks_held {}
 dict for {name inst} $clock_cells {
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" \
+          && [dict exists $clock_nets [[$iterm getNet] getName]]} {
+      set drives_clock 1
+    }
+  }
+  if {!$drives_clock} {
+    lappend clock_sinks_held $inst
+    continue
+  }
   dict set touch_before inst $name [$inst isDoNotTouch]
   $inst setDoNotTouch 1
+  incr held_cells
 }
-utl::info FLW 306 "[dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells held"
+utl::info FLW 306 "[dict size $clock_nets] clock nets and $held_cells clock tree cells held"
+
+# Registers and macros are held only while setup is repaired by sizing, so
+# that none changes its clock pin
+proc hold_sinks {flag} {
+  foreach inst $::clock_sinks_held {
+    if {!$flag && [dict exists $::sink_touch [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch $flag
+  }
+}
+set sink_touch [dict create]
+foreach inst $clock_sinks_held {
+  if {[$inst isDoNotTouch]} {
+    dict set sink_touch [$inst getName] 1
+  }
+}
 
 # ---------------------------------------------------------------- cell record
 # Master, place and nets of every cell, to find what the repair changed
@@ -317,7 +351,9 @@ repair_design -match_cell_footprint -verbose
 # (RSZ-0075) or stop the repair (RSZ-0074), so setup is repaired by sizing
 # and pin swaps, and hold by delay cells. The resizer allows at least 100 hold buffers
 # whatever the percentage, which only matters on a small block.
+hold_sinks 1
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -match_cell_footprint -verbose
+hold_sinks 0
 if {$hold_count > 0} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_percent -match_cell_footprint -verbose
@@ -327,7 +363,9 @@ if {$hold_count > 0} {
 
 # Delay cells on paths that also miss setup cost setup slack, which a
 # second setup pass wins back by sizing.
+hold_sinks 1
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -match_cell_footprint -verbose
+hold_sinks 0
 slack_figures estimate
 
 # Checked again at the end, but a breach here saves the routing time
