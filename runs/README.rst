@@ -28,6 +28,6 @@ S1    9333c23   signoff    0.681     \-        -0.430     \-        \-     \-   
 P4    8f53851   scan       -2.61     -51.4     \-         \-        \-     1.097       cts_2.rst
 C6    b89e825   cts        \-        \-        \-         \-        \-     1.598       cts_2.rst
 G2    6a5dd61   grt        \-        \-        \-         0         \-     1.598       cts_2.rst
-R2    6a5dd61   gds        \-        \-        \-         \-        0      1.600       route_2.rst
-E1    40f4e98   eco        \-        \-        \-         \-        \-     \-          eco_1.rst
+R2    6a5dd61   gds        \-        \-        \-         \-        0      1.601       route_2.rst
+E1    7fb9207   eco        \-        \-        \-         \-        \-     \-          eco_1.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
