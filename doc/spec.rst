@@ -74,12 +74,13 @@ wrapper the macro instance is ``u_macro``.
 ------------
 
 The first complete synthesis, of the RTL of commit 91f3dbb, gave 68,629 logic
-cells with the inserted buffers removed, and 1.042 mm2 of cell area. The
-outline of section 9.1 is derived from it. Pipelining the long paths found at
-placement (commit 3b8eac7) raised the figures to 70,788 logic cells, 11,148
-flip-flops and 1.096 mm2.
+cells with the inserted buffers removed, and 1.042 mm2 of cell area.
+Pipelining the long paths found at placement (commit 3b8eac7) and the scan
+and reset changes of commit 61fe174 raised the figures to 70,798 logic cells,
+11,148 flip-flops and 1.0972 mm2 for the frozen RTL, from which the outline of
+section 9.1 is derived.
 
-The counts at commit 3b8eac7 are shown by unit in the next table, beside the
+The counts of the frozen RTL are shown by unit in the next table, beside the
 estimates of the plan. The flow synthesizes the design flat and names each
 cell after the wire that it drives, so the cells that drive a unit's outputs
 are counted as core glue.
@@ -87,22 +88,22 @@ are counted as core glue.
 ================================= ============== ============== ============
 Unit                              Plan (cells)   Cells          Flip-flops
 ================================= ============== ============== ============
-``link_rx``                       1,500          2,276          545
-``sym_timer``                     300            204            45
-``precoder``                      5,500          13,987         1,773
+``link_rx``                       1,500          2,269          545
+``sym_timer``                     300            198            45
+``precoder``                      5,500          13,860         1,773
 ``coef_mem``                      600            361            256
-``fft_seq``                       800            1,150          156
-``fft_line``, each of four        4,700          about 9,300    1,276
+``fft_seq``                       800            1,114          156
+``fft_line``, each of four        4,700          about 9,360    1,276
 ``line_mem``, each of four        200            about 580      135
 ``twiddle_mem``                   150            54             36
-``out_stream``                    2,800          7,672          1,751
+``out_stream``                    2,800          7,767          1,751
 ``out_ddr``                       200            144            58
-``regs``                          1,300          3,142          728
-``ring_if``                       (in regs)      553            136
-``clk_rst``                       150            49             20
-Core glue                         \-             1,518          0
-Top level outside the core        \-             71             0
-**Total**                         **32,900**     **70,788**     **11,148**
+``regs``                          1,300          3,172          728
+``ring_if``                       (in regs)      554            136
+``clk_rst``                       150            50             20
+Core glue                         \-             1,427          0
+Top level outside the core        \-             75             0
+**Total**                         **32,900**     **70,798**     **11,148**
 ================================= ============== ============== ============
 
 The sizing rule sets ``PRECODER_LANES`` to the value whose count comes nearest
