@@ -23,19 +23,25 @@ for instance in top.each_inst():
     if instance.cell.name.startswith(("RM_", "sg13g2_IOPad", "sg13g2_Corner", "bondpad")):
         outlines.insert(instance.bbox())
 
-colours = {"Metal2": 0x2060d0, "Metal3": 0x20a040, "Metal4": 0xd08020, "Metal5": 0xb03090, "blocks": 0x808080}
-view.clear_layers()
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    name = info.name.split(".")[0] if info.name else ""
-    if name in colours and (name == "blocks" or "NET" in info.name.upper() or info.name == name):
-        properties = pya.LayerPropertiesNode()
-        properties.source = f"{info.name}@1" if info.name else f"{info.layer}/{info.datatype}@1"
-        properties.fill_color = colours[name]
-        properties.frame_color = colours[name]
-        properties.dither_pattern = 1 if name == "blocks" else 0
-        view.insert_layer(view.end_layers(), properties)
-
+view.add_missing_layers()
 view.max_hier()
+for key, value in (("text-visible", "false"), ("ghost-cells-visible", "false"),
+                   ("grid-visible", "false"), ("background-color", "#ffffff")):
+    view.set_config(key, value)
+
+colours = {"blocks": 0x909090, "Metal2 ": 0x2060d0, "Metal3 ": 0x20a040,
+           "Metal4 ": 0xd08020, "Metal5 ": 0xb03090}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    colour = next((c for name, c in colours.items() if properties.source.startswith(name)), None)
+    properties.visible = colour is not None
+    if colour is not None:
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0 if properties.source.startswith("blocks") else 5
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
 view.zoom_fit()
 view.save_image(image, 800, 734)  # noqa: F821
