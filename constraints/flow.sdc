@@ -126,7 +126,22 @@ set clocked_outputs [get_ports {out_data0[*] out_data1[*] ring_out}]
 set_false_path -setup -from $clocked_inputs -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -to $clocked_outputs
 
-# In capture and shift the tester changes an input 10 ns after the falling
-# clk edge. A minimum delay on clk lets hold repair protect the flops that
-# clk reaches through the test muxes, and it adds no setup check.
+# In capture and shift an input may change right at the falling clk edge,
+# while the link capture flops take that edge through the group tree about
+# 5 ns later. Hold repair must not pad their D paths, whose functional window
+# has no room for it, so the flow sees the test inputs change 10 ns after
+# the edge. The scan inputs and reset pins that miss hold in the test modes
+# get delay cells against the sign-off constraints on the routed database.
 set_input_delay -clock clk -clock_fall -min 10.0 -add_delay $clocked_inputs
+
+# The link pads also drive the chain heads' scan inputs. In func those are
+# deselected, and in the test modes they are timed on clk above, so their
+# link_clk setup check would only keep delay cells off the scan inputs.
+# scripts/check_scan.py proves on the final database that every chained flop
+# takes SCE from the scan_en pad.
+# Synthesis maps no scan flops, so the pins exist from the floorplan on.
+set scan_inputs [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_inputs]} {
+    # Scan inputs of the chain heads, deselected in func and timed on clk in test
+    set_false_path -setup -through [get_pins {u_pad_link_data_*/p2c}] -to $scan_inputs
+}

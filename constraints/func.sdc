@@ -119,6 +119,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # link_data[7:0] also reach the scan inputs of the chain heads, which
 # scan_en held low deselects. The scan input's setup check has no scan-enable
-# condition, so the link word would otherwise be timed into those clk flops
-# as a crossing that never carries data in this mode.
-set_false_path -from [get_ports {link_data[*]}] -to [get_pins -hierarchical */SCD]
+# condition, so the link word would otherwise be timed into those flops,
+# which never take it in this mode. scripts/check_scan.py proves on the final
+# database that every chained flop takes SCE from the scan_en pad. The
+# exception runs through the link pads' core pins rather than from the link
+# pins, which keep their input timing.
+set scan_inputs [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_inputs]} {
+    # Scan inputs of the chain heads, deselected by scan_en in this mode
+    set_false_path -through [get_pins {u_pad_link_data_*/p2c}] -to $scan_inputs
+}
