@@ -19,10 +19,12 @@ and budgets in the Oboe-VTX Specification.
 2 Hand-off Views
 ================
 
-The views below are written from the signed-off routed database into
-``build/handoff/``. Each timing view is written for the slow (1.08 V, 125 C),
-typical and fast corners, and the constraints for each mode. The stages after
-placement, and the hand-off target with them, are being added to the flow.
+``make handoff`` writes the views below from the final database into
+``build/handoff/``, after a whole sign-off run that ends without a failure
+outside the pending list. The Liberty models are written for the slow
+(1.08 V, 125 C) and fast corners, each in an OpenROAD session of its own, and
+the constraints for each mode. No hand-off set has been built yet, since no
+sign-off run has ended that way.
 
 =============== =========================================================================
 View            Contents
@@ -127,8 +129,8 @@ derivation is given in the Oboe-VTX Specification, section 9.1.
 8 Build
 =======
 
-The flow runs from the repository root with ``make``. The targets that exist
-are listed below, and the stages after placement are being added.
+The flow runs from the repository root with ``make``. The targets are listed
+below.
 
 =================== ===========================================================================
 Target              Result
@@ -137,12 +139,26 @@ Target              Result
 ``outline``         Core and die outline derived from the synthesized area
 ``floorplan``       Die, pad ring, notch keep-out, scan flip-flops, macros and power grid
 ``global_place``    Timing-driven global placement
-``place``           Legal placement with its timing report and a picture (the default target)
+``place``           Legal placement (the default target)
+``place-report``    Timing of the placed design and its picture
 ``check-floorplan`` Floorplan check of the globally placed design
 ``route-trial``     Global route of the placed design for congestion only
 ``scan``            Eight scan chains stitched by placement on the placed design
 ``check-scan``      Chain check: groups, lengths, edge share, heads and pins
 ``chain-sim``       Load, capture and unload through every chain on the netlist
+``cts``             Clock trees, group balance, SRAM lead and repair
+``global_route``    Global route with antenna repair
+``route``           Detailed route and fill cells
+``final``           Final database, its extraction and the routed picture
+``gds``             GDS with the kit's layouts, seal ring and metal fill
+``check-clocks``    Shift group skew, SRAM clock lead, link_clk insertion
+``check-hold``      Hold buffer area
+``check-shift-ir``  Shift-mode static drop by the project's own script
+``x-check``         Four-state reset simulation
+``signoff-full``    The whole sign-off run, recorded in ``runs/signoff.csv``
+``signoff-shift``   Shift-mode power and drop by the sign-off command
+``signoff``         Everything above from a clean checkout, with one verdict line each
+``handoff``         The hand-off views of section 2
 ``ci-flow``         Flow through global placement, then the constraint, grid and floorplan checks
 ``ci``              Every check run on a landing, ``ci-flow`` among them
 ``clean-flow``      Removes the flow's results, reports, logs and stamps
@@ -155,10 +171,11 @@ not change. Results go under ``build/flow/``.
 9 Status
 ========
 
-Sign-off has not passed. The RTL passes the testbench, coverage and mutant
-checks of the sign-off command, and the design has been placed. With ideal
-clocks, setup fails only at the ``out_data`` pins, which are judged after the
-clock tree. The logic cell count lies above the specification's ceiling
-(Oboe-VTX Specification, section 2.2). No hand-off view has been built from a
-signed-off database. Until the design signs off, every open item stays on the
-sign-off pending list with its figure.
+Sign-off has not passed. The RTL is frozen at commit 61fe174 and passes the
+testbench, coverage and mutant checks of the sign-off command. Run R2 takes
+it to a routed, filled and sealed GDS, and its final netlist passes the
+chain simulation. Hold in capture mode, the shift group skew and the SRAM
+clock lead are still missed, and the sign-off run on R2 had not finished.
+The logic cell count lies above the specification's ceiling (Oboe-VTX
+Specification, section 2.2). Until the design signs off, every open item
+stays on the sign-off pending list with its figure.
