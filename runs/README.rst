@@ -30,4 +30,8 @@ C6    b89e825   cts        \-        \-        \-         \-        \-     1.598
 G2    6a5dd61   grt        \-        \-        \-         0         \-     1.598       cts_2.rst
 R2    6a5dd61   gds        \-        \-        \-         \-        0      1.601       route_2.rst
 E1    7fb9207   eco        \-        \-        \-         \-        \-     \-          eco_1.rst
+S2    6a5dd61   signoff    \-        \-        -5.557     \-        \-     \-          signoff_2.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
+
+For S2 the hold figure is that of the capture mode at the slow corner, since
+its func timing sessions had not run when the session ended.

@@ -58,7 +58,7 @@ was written, in the order they finished.
    PASS     grid          11 of 11
    FAIL     crossings     14 of 15
    PASS     mutants       2 of 2
-   MORE_VERDICTS
+   PASS     power         5 of 5 (functional workload)
    =======  ============  ====================================================
 
 4 Crossings
@@ -115,4 +115,10 @@ which the clock tree step leaves as the tree builder made it.
 6 Not Reported
 ==============
 
-NOT_REPORTED
+The run was still going when the session ended, about 85 minutes after it
+started, and stopped with it. The func timing sessions had not started, and
+the checks that rest on timing (corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions) had not printed a verdict, nor had
+macros, routing, the functional drop, rtl, DRC and LVS. ``runs/signoff.csv``
+was therefore not written. The next whole run judges the corrected func
+constraints as well.
