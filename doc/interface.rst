@@ -548,4 +548,5 @@ group 0, and pulse 4i+g reaches group g, so each chain shifts at 25 MHz. A
 pattern holds ``scan_en`` high for a multiple of four pulses. In capture
 (``scan_en`` = 0) every ``clk`` pulse reaches all groups. The memories are
 disabled in test mode, and the reset synchronizers are bypassed, so ``rst_n``
-acts on the flip-flops directly.
+acts on the flip-flops directly. The link capture registers keep their value
+in test mode, so the link pins reach no register in capture.

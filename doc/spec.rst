@@ -31,9 +31,18 @@ symbol k is streamed out of that buffer from boundary k+1 while the other
 buffer of each line receives symbol k+1. Ports, formats and arithmetic are
 given in the Oboe-VTX Interface Specification.
 
-The RTL is frozen at commit 61fe174, whose ``rtl/`` folder the flow builds.
-A later change to the RTL needs a reason from a sign-off report, a review
-finding or a failing test, and is recorded with that reason.
+The RTL is frozen at commit 61fe174. A later change to the RTL needs a
+reason from a sign-off report, a review finding or a failing test, and is
+recorded with that reason in the next table.
+
+.. table:: RTL changes after the freeze
+
+   =============  ==========================================  ==========================================
+   Unit           Change                                      Reason
+   =============  ==========================================  ==========================================
+   ``link_rx``    The link capture registers keep their       Capture-mode hold of -5.557 ns at their
+                  value in test mode                          D pins in the second sign-off run (S2)
+   =============  ==========================================  ==========================================
 
 2 Units
 =======

@@ -73,6 +73,13 @@ module link_rx (
   // DDR capture
   // ---------------------------------------------------------------------------
 
+  // In test mode the capture registers keep their value. The link pins then
+  // carry scan data that changes on the falling test clock edge, and these
+  // registers would take it about 5 ns later through the shift group's tree:
+  // the capture-mode report of the second sign-off run read -5.557 ns of hold
+  // at their D pins. Holding them in test mode takes the link pins out of
+  // every capture path; the registers stay on their scan chains.
+
   logic [1:0]  first_ctl;
   logic [23:0] first_data;
   logic [1:0]  second_ctl;
@@ -81,25 +88,29 @@ module link_rx (
   always_ff @(posedge link_clk or negedge link_side_rst_n) begin
     if (!link_side_rst_n) begin
       first_ctl <= 2'd0;
-    end else begin
+    end else if (!test_mode) begin
       first_ctl <= link_ctl;
     end
   end
 
   always_ff @(posedge link_clk) begin
-    first_data <= link_data;
+    if (!test_mode) begin
+      first_data <= link_data;
+    end
   end
 
   always_ff @(negedge link_clk or negedge link_side_rst_n) begin
     if (!link_side_rst_n) begin
       second_ctl <= 2'd0;
-    end else begin
+    end else if (!test_mode) begin
       second_ctl <= link_ctl;
     end
   end
 
   always_ff @(negedge link_clk) begin
-    second_data <= link_data;
+    if (!test_mode) begin
+      second_data <= link_data;
+    end
   end
 
   // ---------------------------------------------------------------------------
