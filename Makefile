@@ -120,7 +120,8 @@ include flow/scan.mk
 # The tree is built on the stitched database from the scan stage
 CTS_INPUT := 3_9_scan
 CTS_FILES := $(addprefix flow/,cts.mk cts.tcl cts_pre.tcl cts_post.tcl cts_balance.tcl \
-               clock_tree.tcl clock_report.tcl stage_report.tcl)
+               clock_tree.tcl clock_report.tcl stage_report.tcl eco_test_pins.tcl eco_test_edit.tcl) \
+             constraints/shift.sdc constraints/capture.sdc
 
 $(eval $(call stage_hash,cts,$(FLOW_SDC) flow/config.mk $(CTS_FILES),scan,$(RESULTS)/4_cts.odb))
 
@@ -154,11 +155,31 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 global_route: $(STAMPS)/global_route.done
 route: $(STAMPS)/route.done
 
+# ---------------------------------------------------------------- post-route ECO
+# Hold at the fast corner, in a session with that corner alone, on the
+# routed chip. Only the repaired nets are routed again.
+include flow/eco.mk
+
+$(eval $(call stage_hash,eco,$(FLOW_SDC) flow/config.mk $(ECO_FILES),route,$(ECO_OUTPUT)))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	rm -f $(ECO_OUTPUT)
+	$(FLOW_ENV) $(ECO_ENV) openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl \
+	  2>&1 | tee $(LOGS)/5_4_eco.log
+	test -s $(ECO_OUTPUT)
+	cp $< $@
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
 # ---------------------------------------------------------------- final
-$(eval $(call stage_hash,final,flow/config.mk flow/route.mk flow/picture_routed.py,route,$(RESULTS)/6_final.odb))
+# The stock fill step would copy 5_route.odb, so the ECO's database takes
+# its place. USE_FILL stays off, since filler cells are placed before routing.
+$(eval $(call stage_hash,final,flow/config.mk flow/route.mk flow/picture_routed.py,eco,$(RESULTS)/6_final.odb))
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ECO_OUTPUT) $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd image=$(WORK)/oboe_vtx_routed.png \
 	  -rd lefs=$(call ORFS_VAR,TECH_LEF SC_LEF ADDITIONAL_LEFS) \
 	  -r flow/picture_routed.py > $(LOGS)/6_picture.log 2>&1

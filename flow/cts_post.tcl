@@ -67,55 +67,45 @@ source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- scan inputs
-# A chain head takes its scan input straight from a link pad. The tester may
-# change that pin right after the falling clock edge, while the head samples
-# a whole tree latency later, so the scan input branch alone gets delay
-# cells. The functional link inputs keep their own timing. Hold is worst at
-# the fast corner, where the cells run at about half their slow delay. Only
-# pins fed from a link pad count: other scan inputs that miss hold here do
-# so between the functional clocks of the test muxes, which shift never
-# sees, and delay there would break functional setup.
-proc from_link_pad {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
+# ---------------------------------------------------------------- test-mode pins
+# In shift and capture the tester may change the link pins and rst_n right
+# at the falling clock edge, while the chain heads' scan inputs and the
+# falling-edge reset pins take that edge a whole tree latency later. Their
+# hold and removal are measured against the shift and capture constraints,
+# one mode and one corner per session as sign-off times them, since a
+# session with both corners gives a divided clock the slow latency at the
+# fast corner. Each listed pin then gets delay cells of its own. Only scan
+# inputs and reset pins are delayed: the scan inputs are deselected in func,
+# and the reset paths are bounded by one core period.
+set test_odb  $::env(RESULTS_DIR)/4_1_test_pins.odb
+set test_list $::env(RESULTS_DIR)/4_1_test_pins.txt
+write_db $test_odb
+file delete -force $test_list
+set constraints_dir [file normalize $flow_dir/../constraints]
+foreach mode {shift capture} {
+  foreach {corner libs} [list slow_1p08V_125C $::env(SLOW_LIB_FILES) fast_1p32V_m40C $::env(FAST_LIB_FILES)] {
+    set ::env(TEST_PINS_MODE)   $mode
+    set ::env(TEST_PINS_CORNER) $corner
+    set ::env(TEST_PINS_LIBS)   $libs
+    set ::env(TEST_PINS_ODB)    $test_odb
+    set ::env(TEST_PINS_SDC)    $constraints_dir/$mode.sdc
+    set ::env(TEST_PINS_OUT)    $test_list
+    set ::env(TEST_PINS_MARGIN) 0.40
+    set log $::env(LOG_DIR)/4_1_test_pins_${mode}_$corner.log
+    if {[catch {exec openroad -no_init -exit -threads 4 $flow_dir/eco_test_pins.tcl >& $log}]} {
+      utl::error FLW 237 "The test pin session $mode $corner failed (log in $log)."
     }
-    set inst [$driver getInst]
-    if {[string match u_pad_link_data_* [$inst getName]]} {
-      return 1
-    }
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 0
-}
-
-set heads {}
-foreach pin [get_pins -hierarchical */SCD] {
-  if {[from_link_pad [sta::sta_to_db_pin $pin]]} {
-    lappend heads [pin_name [sta::sta_to_db_pin $pin]]
+    utl::info FLW 238 "Test pins $mode $corner: [exec grep FLW-0341 $log]"
   }
 }
-for {set round 1} {$round <= 3} {incr round} {
-  set delayed 0
-  foreach head $heads {
-    set slack [get_property [get_pins $head] slack_min]
-    if {$slack < 0.1} {
-      add_delay $head [expr {2.2 * (0.1 - $slack)}]
-      incr delayed
-    }
-  }
-  estimate_parasitics -placement
-  utl::info FLW 231 "Scan input round $round: $delayed of [llength $heads] chain heads delayed"
-  if {!$delayed} {
-    break
-  }
+if {![file exists $test_list]} {
+  close [open $test_list w]
 }
+set ::env(TEST_PINS_LIST)     $test_list
+set ::env(TEST_PINS_SETTLE)   0.40
+source $flow_dir/eco_test_edit.tcl
+file delete $test_odb
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
 repair_timing_helper

@@ -17,9 +17,20 @@ ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl
 # pin's arrival may move by 0.010 ns at most, a fifth of the hold margin.
 ECO_HOLD_MARGIN   ?= 0.05
 ECO_SETUP_MARGIN  ?= 0.0
+
+# Hold repair runs at the fast corner alone, where a path takes about half
+# its slow delay. A delay cell goes only where the fast setup slack stays
+# above half the period, so that the slow corner keeps its setup.
+ECO_HOLD_SETUP_MARGIN ?= 6.0
 ECO_HOLD_AREA_CAP ?= 8
 ECO_CLOCK_DRIFT   ?= 0.010
 ECO_ANTENNA_ROUNDS ?= 3
+
+# The fast corner alone is loaded. With both, the sample clock gets the slow
+# corner's latency up to its divider at the fast one too, which hides hold
+# misses of paths that it launches and shows others that are not there.
+# Setup at the slow corner is judged by the final report and sign-off.
+ECO_CORNERS       ?= fast
 
 # ---------------------------------------------------------------- environment
 # FLOW_ENV gives RESULTS, REPORTS and SLOW_LIB_FILES. The rest comes from the
@@ -28,9 +39,10 @@ ECO_ANTENNA_ROUNDS ?= 3
 ECO_ENV = ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_REPORT=$(ECO_REPORT) \
           ECO_SDC=$(abspath $(FLOW_SDC)) ECO_ROUTE_TCL=$(abspath flow/route_layers.tcl) \
           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+          ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
           ECO_HOLD_AREA_CAP=$(ECO_HOLD_AREA_CAP) ECO_CLOCK_DRIFT=$(ECO_CLOCK_DRIFT) \
           ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_THREADS=$(NUM_CORES) \
-          CORNERS=$(call ORFS_VAR,CORNERS) \
+          CORNERS=$(ECO_CORNERS) \
           FAST_LIB_FILES=$(call ORFS_VAR,FAST_LIB_FILES) \
           FILL_CELLS=$(call ORFS_VAR,FILL_CELLS) \
           DONT_USE_CELLS=$(call ORFS_VAR,DONT_USE_CELLS) \

@@ -22,6 +22,7 @@ set corners       [setting CORNERS "slow fast"]
 set rcx_rules     [setting RCX_RULES $platform_dir/rcx_patterns.rules]
 set hold_margin   [setting ECO_HOLD_MARGIN 0.05]
 set setup_margin  [setting ECO_SETUP_MARGIN 0.0]
+set hold_setup    [setting ECO_HOLD_SETUP_MARGIN 6.0]
 set hold_cap      [setting ECO_HOLD_AREA_CAP 8.0]
 set hold_limit    10.0   ;# the specification's, percent of the cell area
 set clock_drift   [setting ECO_CLOCK_DRIFT 0.010]
@@ -355,7 +356,7 @@ hold_sinks 1
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -match_cell_footprint -verbose
 hold_sinks 0
 if {$hold_count > 0} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup \
     -max_buffer_percent $hold_percent -match_cell_footprint -verbose
 } else {
   utl::warn FLW 308 "No room for hold buffers under ECO_HOLD_AREA_CAP, hold left as it is."
@@ -375,6 +376,23 @@ if {100.0 * $hold_repaired / $logic_repaired >= $hold_limit} {
     [expr {100.0 * $hold_repaired / $logic_repaired}] $hold_limit]
 }
 
+# A register or macro on a clock net keeps its cell, since a new one would
+# change the clock pin's load and place. The repair may have sized one while
+# it buffered the register's data nets, and that size is taken back here.
+set restored 0
+foreach inst $clock_sinks_held {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  set original [lindex [dict get $cells_before $name] 0]
+  if {[[$inst getMaster] getName] ne $original} {
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    incr restored
+  }
+}
+utl::info FLW 320 "$restored clocked cells given back their size"
+
 # Cells that were there before stay LOCKED, so that only new and resized
 # cells are legalised and the rest keep their wires.
 set held {}
@@ -392,8 +410,6 @@ foreach inst $held {
 }
 check_placement -verbose
 
-global_route -end_incremental
-
 # ---------------------------------------------------------------- changed nets
 set cells_after [cell_record]
 set changed_nets [dict create]
@@ -404,10 +420,22 @@ dict for {name state} $cells_after {
     lappend added $name
     set nets [lrange $state 4 end]
   } elseif {[dict get $cells_before $name] ne $state} {
-    if {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    set before [dict get $cells_before $name]
+    if {[lindex $before 0] ne [lindex $state 0]} {
       incr resized
     }
-    set nets [concat [lrange $state 4 end] [lrange [dict get $cells_before $name] 4 end]]
+    # A cell that kept its cell and place changed only the nets of the pins
+    # that were connected anew, such as a data pin behind a new hold buffer
+    if {[lrange $before 0 3] eq [lrange $state 0 3]} {
+      set nets {}
+      foreach old_net [lrange $before 4 end] new_net [lrange $state 4 end] {
+        if {$old_net ne $new_net} {
+          lappend nets $old_net $new_net
+        }
+      }
+    } else {
+      set nets [concat [lrange $state 4 end] [lrange $before 4 end]]
+    }
   } else {
     continue
   }
@@ -425,8 +453,8 @@ dict for {name state} $cells_before {
   }
 }
 
-# The incremental global route has already taken the wires off most of
-# these nets
+# Every net whose pins changed or moved loses its wire before the
+# incremental global route ends, so that both routers take it anew
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$name eq "" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -439,6 +467,8 @@ foreach name [dict keys $changed_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental
+
 set unwired 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {

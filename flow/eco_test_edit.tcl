@@ -9,8 +9,9 @@
 # of setup room in shift and capture, and in func they are either false
 # (scan inputs) or bounded by the reset's 11.322 ns (reset pins).
 
-set test_margin 0.15
+set test_margin [expr {[info exists ::env(TEST_PINS_SETTLE)] ? $::env(TEST_PINS_SETTLE) : 0.15}]
 set test_cell   sg13g2_dlygate4sd3_1
+set test_cells_max 24
 set test_delay  {slow_1p08V_125C 0.60 fast_1p32V_m40C 0.30}
 
 set needs [dict create]
@@ -25,6 +26,11 @@ foreach line [split [read $handle] \n] {
     utl::error FLW 342 "Cannot read the test pin line '$line'."
   }
   set cells [expr {int(ceil(($test_margin - $slack) / [dict get $test_delay $corner]))}]
+  # A miss beyond the tree's whole latency means an unbuilt tree or an
+  # untimed pin, which delay cells must not cover
+  if {$cells > $test_cells_max} {
+    utl::error FLW 346 "$pin needs $cells delay cells at $corner ($slack ns), more than $test_cells_max."
+  }
   if {![dict exists $needs $pin] || [dict get $needs $pin] < $cells} {
     dict set needs $pin $cells
   }

@@ -9,7 +9,7 @@
 # in the log and left as it is.
 
 set corner  $::env(TEST_PINS_CORNER)
-set margin  0.10
+set margin  [expr {[info exists ::env(TEST_PINS_MARGIN)] ? $::env(TEST_PINS_MARGIN) : 0.10}]
 
 foreach lib $::env(TEST_PINS_LIBS) {
   read_liberty $lib
