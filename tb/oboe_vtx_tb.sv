@@ -26,8 +26,11 @@ module oboe_vtx_tb;
   localparam int          POWER_WINDOW     = 1024;
   localparam int          CHAIN_COMPARE    = 64;
   localparam int          ZERO_AFTER_RESET = 2000;
-  localparam int          CAPTURE_CYCLES   = 512;
+  localparam int          CAPTURE_CYCLES   = 640;
   localparam int          CAPTURE_WORDS    = 3;
+  localparam int          PUMP_CYCLES      = 40;
+  localparam logic [23:0] PUMP_POINT       = 24'h5A0FF0;
+  localparam logic [23:0] PUMP_PAYLOAD     = 24'hA5F00F;
   localparam int          OUT_IDLE_LIMIT   = 64;
   localparam int          LAST_CYCLE       = 2147483647;
   localparam logic [14:0] ADDR_CONTROL     = 15'h0001;
@@ -1015,8 +1018,75 @@ module oboe_vtx_tb;
     clk_stopped = 1'b0;
   endtask
 
+  // Link words held across the switch into test mode. The header of
+  // shift_link.hex opens a run, and every later link cycle carries a point
+  // word first and a payload word second. Only two payload words reach the
+  // precoder before test mode, which is too few for a coefficient word, so
+  // every bank write of the run falls in test mode and must miss the
+  // disabled macros. The capture registers may hold their value in test
+  // mode, so the last pair is left in them, and the pins keep sending the
+  // same pair in case the registers sample them.
+  task automatic link_pins(input logic [1:0] ctl, input logic [23:0] data);
+    link_ctl  = ctl;
+    link_data = data;
+  endtask
+
+  task automatic link_pump_open();
+    int payloads;
+    if (shift_link_count == 0 || shift_link_mem[0][25:24] != 2'd2)
+      fail("shift_link.hex does not open with a run header");
+    @(negedge clk);
+    link_pins(2'd2, shift_link_mem[0][23:0]);
+    payloads = 0;
+    while (payloads < 2) begin
+      @(negedge clk);
+      // link_clk high: the next link edge falls and takes the second word
+      if (link_clk) begin
+        link_pins(2'd3, PUMP_PAYLOAD);
+        payloads++;
+      end else begin
+        link_pins(2'd1, PUMP_POINT);
+      end
+    end
+    @(negedge clk);
+    link_pins(2'd1, PUMP_POINT);
+  endtask
+
+  // in capture mode gclk[0] takes the point on its rising edge and the
+  // payload on its falling edge
+  task automatic link_pump();
+    for (int c = 0; c < PUMP_CYCLES; c++) begin
+      @(posedge clk);
+      #(real'(SHIFT_PERIOD_PS) / 4000.0);
+      link_pins(2'd3, PUMP_PAYLOAD);
+      @(negedge clk);
+      #(real'(SHIFT_PERIOD_PS) / 4000.0);
+      if (c < PUMP_CYCLES - 1)
+        link_pins(2'd1, PUMP_POINT);
+      else
+        link_pins(2'd0, '0);
+    end
+  endtask
+
+  // out_data[13:4] keeps its functional value in test mode, so it must
+  // stay zero from the first capture-mode reset to the end of the check
+  bit capture_quiet = 1'b0;
+
+  always @(negedge clk)
+    if (capture_quiet && (out_data0[13:4] !== '0 || out_data1[13:4] !== '0))
+      fail($sformatf("capture mode: out_data0 %04h out_data1 %04h after a reset, expected zero",
+                     out_data0, out_data1));
+
+  // The pump leaves the FIFO pointers away from zero, so after the first
+  // reset the core must see no word at all: a stale point word would set
+  // point_drop.
   task automatic capture_reset_check(input int start_cycle);
+    link_pump();
     stopped_clock_reset();
+    capture_quiet = 1'b1;
+    repeat (16)
+      @(negedge clk);
+    capture_ring_read(ADDR_STATUS, 32'd0);
     repeat (16)
       @(negedge clk);
     for (int w = 0; w < CAPTURE_WORDS; w++) begin
@@ -1040,6 +1110,7 @@ module oboe_vtx_tb;
     end
     capture_ring_read(ADDR_ID, CHIP_ID);
     capture_ring_read(ADDR_STATUS, 32'd0);
+    capture_quiet = 1'b0;
     if (cycle >= start_cycle + CAPTURE_CYCLES)
       fail("capture mode: the reset check overruns its cycles");
     wait_cycle(start_cycle + CAPTURE_CYCLES);
@@ -1051,6 +1122,10 @@ module oboe_vtx_tb;
     int word_index;
     int slot_index;
     int start_cycle;
+    int read_slot;
+    bit chains_seen;
+    logic [15:0] read_command;
+    logic [31:0] read_word;
 
     if (ring_busy || ring_queue_first.size() != 0)
       fail("a ring frame is in progress at the start of the shift phase");
@@ -1067,6 +1142,7 @@ module oboe_vtx_tb;
     link_data     = '0;
     set_clock(SHIFT_PERIOD_PS);
     start_cycle = cycle;
+    link_pump_open();
     test_mode = 1'b1;
     scan_en   = 1'b0;
     capture_reset_check(start_cycle);
@@ -1079,10 +1155,21 @@ module oboe_vtx_tb;
     // low in RTL; on a netlist it shows the chains, so the check starts
     // after 8,192 pulses of scan_in at 0, which empty chains of up to 2,048
     // flip-flops.
+    // After the writes a read frame of ID follows on the group 3 pulses.
+    // Without chains the ring side and the registers run their own logic
+    // on those pulses alone, so the read must return ID. A netlist with
+    // chains shifts instead, and shows it on scan_out, so there the read
+    // is not judged.
+    read_command = {1'b0, ADDR_ID};
+    read_word    = '0;
+    chains_seen  = 1'b0;
     for (int c = 0; c < activity + SHIFT_CYCLES; c++) begin
       @(negedge clk);
+      if (out_data0[3:0] !== 4'h0 || out_data1[3:0] !== 4'h0)
+        chains_seen = 1'b1;
       word_index = (c - SHIFT_LEAD) / 4;
       slot_index = (c - SHIFT_LEAD - 3) / 4;
+      read_slot  = slot_index - slots;
       if (c >= SHIFT_LEAD && c % 4 == 0 && word_index < shift_link_count) begin
         link_ctl  = shift_link_mem[word_index][25:24];
         link_data = shift_link_mem[word_index][23:0];
@@ -1092,6 +1179,11 @@ module oboe_vtx_tb;
         if (c >= SHIFT_LEAD + 3 && slot_index < slots) begin
           ring_frame = shift_ring_frame[slot_index];
           ring_in    = shift_ring_bit[slot_index];
+        end else if (c >= SHIFT_LEAD + 3 && read_slot >= 0 && read_slot < 64) begin
+          if (read_slot >= 32)
+            read_word[63 - read_slot] = ring_out;
+          ring_frame = 1'b1;
+          ring_in    = read_slot < 16 ? read_command[15 - read_slot] : 1'b0;
         end else begin
           ring_frame = 1'b0;
           ring_in    = 1'b0;
@@ -1106,6 +1198,13 @@ module oboe_vtx_tb;
       end
     end
     $display("FIGURE shift_end_ns %0.3f", $realtime);
+    if (chains_seen)
+      $display("shift: scan_out shows chain data, the ring read of ID in shift is not judged");
+    else if (read_word !== CHIP_ID)
+      fail($sformatf("shift: ring read of ID on the group 3 pulses gives %08h, expected %08h",
+                     read_word, CHIP_ID));
+    else
+      $display("shift: ring read of ID on the group 3 pulses gives %08h", read_word);
     @(posedge clk);
     scan_en = 1'b0;
     @(posedge clk);

@@ -63,7 +63,8 @@ SHIFT_TAIL = 256
 SHIFT_GAP = 4
 SHIFT_PERIOD_PS = 10000
 SHIFT_RESET_CYCLES = 64
-CAPTURE_CYCLES = 512
+CAPTURE_CYCLES = 640
+SHIFT_STREAM_CYCLES = 4000
 
 ADDRESS_ID = 0x0000
 UNMAPPED = (0x0006, 0x000F, 0x0018, 0x0FFF, 0x1200, 0x4000, 0x4002, 0x4004, 0x4010, 0x5000,
@@ -1019,8 +1020,14 @@ def shift_cycles(run):
 
 def shift():
     run = Run("shift", 111, [(32, 131)], 0xB2E7)
-    last = run.load_bands(LOAD_START)
-    at = last + 100
+    run.open_traffic()
+    strobes(run, 2)
+    words = run.burst_words()
+    run.add_words(run.strobes[0] + BURST_OFFSET, words)
+
+    # test mode starts while symbol 0 streams, so that the output pipeline
+    # holds samples when the capture-mode reset arrives
+    at = run.strobes[1] + SHIFT_STREAM_CYCLES
 
     # activity in the shift phase: a run over the first four active tones and
     # inverted twiddle rows, which must both miss the disabled memories
@@ -1034,20 +1041,25 @@ def shift():
         run.write(release, ADDRESS_BAND + index, value, "band %d" % index)
     run.write(release, ADDRESS_BAND_COMMIT, 1, "commit")
     run.write(release, ADDRESS_GAIN, run.gain, "gain")
+
+    # the same burst again, so the checked symbol is also the one streamed
+    # when test mode began
     run.first_strobe = 5 * ((release + 2000) // 5)
     strobes(run, 2)
     status_clear(run)
-    run.burst(run.strobes[0] + BURST_OFFSET)
-    run.notes.append("The coefficient rows are sent before the scan shift phase, which starts "
-                     "at cycle %d and holds the chip in test mode and then in reset up to cycle "
-                     "%d. During the shift the link pins carry a coefficient run over tones %d "
-                     "to %d and the ring pins write inverted values to twiddle rows 0 to 3 and "
-                     "508 to 511. After the release the band table and GAIN are written again, "
-                     "and neither the twiddle table nor the coefficient rows."
+    run.add_words(run.strobes[2] + BURST_OFFSET, words)
+    run.notes.append("The coefficient rows and the burst of strobe 0 are sent before the scan "
+                     "shift phase, which starts at cycle %d, while that symbol streams. The "
+                     "phase holds the chip in test mode and then in reset up to cycle %d. During "
+                     "the shift the link pins carry a coefficient run over tones %d to %d and the "
+                     "ring pins write inverted values to twiddle rows 0 to 3 and 508 to 511. After "
+                     "the release the band table and GAIN are written again, and neither the "
+                     "twiddle table nor the coefficient rows. The burst of strobe 2 repeats the "
+                     "points of strobe 0."
                      % (at, release, run.tones[0], run.tones[3]))
-    run.check(0, 0, 1100, realign=256)
+    run.check(2, 0, 1100, realign=256)
     run.expected_status = 0
-    run.finish(run_end(run, 1))
+    run.finish(run_end(run, 3))
     return run
 
 
@@ -1069,8 +1081,9 @@ PURPOSE = {
     "reset_chip": "rst_n pulse in mid-burst, reconfiguration, a cut transform of an empty table",
     "ring": "ring reads and writes during traffic, decode, band commits that pass and fail, a "
             "commit in mid-burst",
-    "shift": "a reset in capture mode with clk stopped, then single-band traffic after a "
-             "scan shift phase with link and ring activity",
+    "shift": "test mode entered while a symbol streams, resets in capture mode with clk "
+             "stopped, then single-band traffic after a scan shift phase with link and ring "
+             "activity",
 }
 
 RUNS = {
@@ -1339,13 +1352,21 @@ shift_ring.hex  64     ring writes sent during a scan shift phase, one bit per g
 expect.hex      64     output samples and alignment markers
 ==============  =====  ========================================================
 
-Event kind 7 starts a test mode phase at its cycle, with clk at 10 ns. In capture mode
-the testbench first leaves three point words in the link FIFO, pulses rst_n with clk
-stopped, and requires that out_data[13:4] then stays zero and that the ring reads ID and
-a clear STATUS. Then it sets scan_en, sends the words of shift_link.hex and the writes of
-shift_ring.hex on the pins that the group clocks sample in shift, shifts 8,704 more
-pulses with scan_in at 0, returns to functional mode and holds rst_n low until the cycle
-given by the argument.
+Event kind 7 starts a test mode phase at its cycle, with clk at 10 ns. Just before
+test_mode rises the testbench sends the run header of shift_link.hex, followed by link
+cycles that carry a point word first and a payload word second. Only two payload words
+reach the precoder in functional mode, and the same pair is held on the link for 40 more
+cycles in capture mode, so the run's coefficient writes all fall in test mode and must
+miss the disabled memories. The testbench then pulses rst_n with clk stopped and requires
+a clear STATUS, because the FIFO must deliver no word after the reset. Next it leaves
+three point words in the link FIFO and pulses rst_n again, and requires that the ring
+reads ID and a clear STATUS. From the first of these resets to the end of the check
+out_data[13:4] must stay zero. Then it sets scan_en, sends the words of shift_link.hex and
+the writes of shift_ring.hex on the pins that the group clocks sample in shift, follows
+them with a ring read of ID on the group 3 pulses, shifts 8,704 more pulses with
+scan_in at 0, returns to functional mode and holds rst_n low until the cycle given by the
+argument. The read must return ID unless scan_out shows chain data, as it does on a
+netlist with scan chains.
 
 2 Timeline
 ----------
