@@ -163,8 +163,20 @@ include flow/eco.mk
 $(eval $(call stage_hash,eco,$(FLOW_SDC) flow/config.mk $(ECO_FILES),route,$(ECO_OUTPUT)))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	rm -f $(ECO_OUTPUT)
-	$(FLOW_ENV) $(ECO_ENV) openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl \
+	rm -f $(ECO_OUTPUT) $(ECO_TEST_PINS)
+	for mode in shift capture; do \
+	  for corner in slow fast; do \
+	    libs=$$([ $$corner = slow ] && echo $(call ORFS_VAR,SLOW_LIB_FILES) || echo $(call ORFS_VAR,FAST_LIB_FILES)); \
+	    name=$$([ $$corner = slow ] && echo $(SLOW_CORNER) || echo $(FAST_CORNER)); \
+	    TEST_PINS_MODE=$$mode TEST_PINS_CORNER=$$name TEST_PINS_LIBS="$$libs" TEST_PINS_ODB=$(ECO_INPUT) \
+	      TEST_PINS_SDC=constraints/$$mode.sdc TEST_PINS_OUT=$(ECO_TEST_PINS) TEST_PINS_MARGIN=$(ECO_TEST_MARGIN) \
+	      $(OPENROAD) flow/eco_test_pins.tcl > $(LOGS)/5_4_test_pins_$${mode}_$$corner.log 2>&1; \
+	    grep FLW-0341 $(LOGS)/5_4_test_pins_$${mode}_$$corner.log; \
+	  done; \
+	done
+	touch $(ECO_TEST_PINS)
+	$(FLOW_ENV) $(ECO_ENV) ECO_EDIT_TCL=$(abspath flow/eco_test_edit.tcl) TEST_PINS_LIST=$(ECO_TEST_PINS) \
+	  TEST_PINS_SETTLE=$(ECO_TEST_SETTLE) openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl \
 	  2>&1 | tee $(LOGS)/5_4_eco.log
 	test -s $(ECO_OUTPUT)
 	cp $< $@

@@ -53,7 +53,29 @@ $(STAMPS)/check_shift_ir_$(CHECK_STAGE).done: $(STAMPS)/check_shift_ir_$(CHECK_S
 	  | tee $(REPORTS)/check_shift_ir_$(CHECK_STAGE).txt
 	cp $< $@
 
-.PHONY: check-clocks check-hold check-shift-ir
+# ---------------------------------------------------------------- one-corner timing
+# Slack of every mode at each corner, one session each, for the run records
+TIMING_MODES   := func shift capture
+
+$(eval $(call stage_hash,corner_timing_$(CHECK_STAGE),flow/corner_timing.tcl \
+  $(foreach m,$(TIMING_MODES),constraints/$(m).sdc) $(CHECK_ODB) $(CHECK_SPEF),$(CHECK_STAGE),$(REPORTS)/corner_timing_$(CHECK_STAGE).txt))
+
+$(STAMPS)/corner_timing_$(CHECK_STAGE).done: $(STAMPS)/corner_timing_$(CHECK_STAGE).hash
+	mkdir -p $(CHECK_WORK)
+	rm -f $(REPORTS)/corner_timing_$(CHECK_STAGE).txt
+	for mode in $(TIMING_MODES); do \
+	  for corner in slow fast; do \
+	    libs=$$([ $$corner = slow ] && echo $(call ORFS_VAR,SLOW_LIB_FILES) || echo $(call ORFS_VAR,FAST_LIB_FILES)); \
+	    $(CHECK_ENV) TIMING_CORNER=$$corner TIMING_LIBS="$$libs" TIMING_SDC=constraints/$$mode.sdc \
+	      $(OPENROAD) flow/corner_timing.tcl > $(CHECK_WORK)/timing_$${mode}_$$corner.log 2>&1; \
+	    grep '^TIMING ' $(CHECK_WORK)/timing_$${mode}_$$corner.log \
+	      || { echo "no timing summary in $(CHECK_WORK)/timing_$${mode}_$$corner.log"; exit 1; }; \
+	  done; \
+	done | tee $(REPORTS)/corner_timing_$(CHECK_STAGE).txt
+	cp $< $@
+
+.PHONY: check-clocks check-hold check-shift-ir corner-timing
+corner-timing: $(STAMPS)/corner_timing_$(CHECK_STAGE).done
 check-clocks: $(STAMPS)/check_clocks_$(CHECK_STAGE).done
 check-hold: $(STAMPS)/check_hold_$(CHECK_STAGE).done
 check-shift-ir: $(STAMPS)/check_shift_ir_$(CHECK_STAGE).done

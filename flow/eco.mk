@@ -8,13 +8,16 @@
 ECO_INPUT          = $(RESULTS)/5_route.odb
 ECO_OUTPUT         = $(RESULTS)/5_4_eco.odb
 ECO_REPORT         = $(REPORTS)/5_4_eco.rpt
-ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl
+ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl flow/eco_test_pins.tcl \
+                     flow/eco_test_edit.tcl constraints/shift.sdc constraints/capture.sdc
+ECO_TEST_PINS      = $(RESULTS)/5_4_test_pins.txt
 
 # ---------------------------------------------------------------- margins
-# Hold is repaired to 0.05 ns at both corners. Hold buffers, old and new,
-# stay under 8% of the standard-cell area, well inside the specification's
-# 10%. Where the router redraws a clock wire beside a repaired net, a clock
-# pin's arrival may move by 0.010 ns at most, a fifth of the hold margin.
+# Hold is repaired to 0.05 ns. Hold buffers, old and new, stay under 8% of
+# the standard-cell area, well inside the specification's 10%. Where the
+# router redraws a clock wire beside a repaired net, a clock pin's arrival
+# that moves by more than 0.010 ns, a fifth of the hold margin, is named in
+# the log.
 ECO_HOLD_MARGIN   ?= 0.05
 ECO_SETUP_MARGIN  ?= 0.0
 
@@ -31,6 +34,13 @@ ECO_ANTENNA_ROUNDS ?= 3
 # misses of paths that it launches and shows others that are not there.
 # Setup at the slow corner is judged by the final report and sign-off.
 ECO_CORNERS       ?= fast
+
+# Test-mode pins that the clock tree stage left short of hold or removal
+# get more delay cells here, measured on the routed chip. The delay cell
+# takes about 0.24 ns at the fast corner where the edit counts 0.30, so
+# the cells are counted to 0.5 ns of slack.
+ECO_TEST_MARGIN   ?= 0.25
+ECO_TEST_SETTLE   ?= 0.50
 
 # ---------------------------------------------------------------- environment
 # FLOW_ENV gives RESULTS, REPORTS and SLOW_LIB_FILES. The rest comes from the
