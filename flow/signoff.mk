@@ -11,6 +11,10 @@ SIGNOFF_OUT     ?= build/signoff_full
 SHIFT_OUT       ?= build/signoff_shift
 HANDOFF_DIR     ?= build/handoff
 
+# The sign-off runs start after the flow, with the machine to themselves
+SIGNOFF_CORES   ?= 10
+SHIFT_CORES     ?= 4
+
 # CI cannot record runs/signoff.csv, so it sets SIGNOFF_RECORD empty
 SIGNOFF_RECORD  ?= --record
 
@@ -84,7 +88,7 @@ $(eval $(call stage_hash,signoff_full,$(SIGNOFF_CONFIG) $(SIGNOFF_READS),gds,$(S
 $(STAMPS)/signoff_full.done: $(STAMPS)/signoff_full.hash
 	$(call views_named,$(SIGNOFF_CONFIG))
 	mkdir -p $(SIGNOFF_WORK)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
 	  2>&1 | tee $(SIGNOFF_WORK)/signoff_full.log
 	cp $< $@
 
@@ -95,7 +99,7 @@ $(eval $(call stage_hash,signoff_shift,$(SHIFT_CONFIG) $(SIGNOFF_READS),gds,$(SH
 $(STAMPS)/signoff_shift.done: $(STAMPS)/signoff_shift.hash
 	$(call views_named,$(SHIFT_CONFIG))
 	mkdir -p $(SIGNOFF_WORK)
-	signoff run $(SHIFT_CONFIG) --only power,ir -j $(NUM_CORES) --out $(SHIFT_OUT) \
+	signoff run $(SHIFT_CONFIG) --only power,ir -j $(SHIFT_CORES) --out $(SHIFT_OUT) \
 	  2>&1 | tee $(SIGNOFF_WORK)/signoff_shift.log
 	cp $< $@
 
