@@ -31,7 +31,18 @@ G2    6a5dd61   grt        \-        \-        \-         0         \-     1.598
 R2    6a5dd61   gds        \-        \-        \-         \-        0      1.601       route_2.rst
 E1    7fb9207   eco        \-        \-        \-         \-        \-     \-          eco_1.rst
 S2    6a5dd61   signoff    \-        \-        -5.557     \-        \-     \-          signoff_2.rst
+C7    3124da6   cts        0.654     0         0.070      \-        \-     1.654       route_3.rst
+G3    3124da6   grt        \-        \-        \-         0         \-     1.654       route_3.rst
+E2    b764f23   eco        \-        \-        -0.011     \-        0      1.667       route_3.rst
+R3    b764f23   gds        -0.686    -1.42     -0.297     \-        0      1.667       route_3.rst
+S3    b764f23   signoff    \-        \-        \-         \-        \-     \-          signoff_3.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
 its func timing sessions had not run when the session ended.
+
+From C7 on, slack comes from ``make corner-timing``, one corner a session:
+setup at the slow corner, hold the worse of the two corners (E2 is the fast
+corner alone, as the ECO reports it). The flow's own two-corner reports give
+the divided sample clock the slow latency at the fast corner and are not
+used. S3 had not reported its timing checks when its record was written.
