@@ -8,9 +8,12 @@
 ECO_INPUT          = $(RESULTS)/5_route.odb
 ECO_OUTPUT         = $(RESULTS)/5_4_eco.odb
 ECO_REPORT         = $(REPORTS)/5_4_eco.rpt
-ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl flow/eco_test_pins.tcl \
+ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl flow/eco_test_pins.tcl flow/extract.tcl \
                      flow/eco_test_edit.tcl constraints/shift.sdc constraints/capture.sdc
 ECO_TEST_PINS      = $(RESULTS)/5_4_test_pins.txt
+ECO_INPUT_SPEF     = $(RESULTS)/5_4_route.spef
+ECO_SLOW           = $(RESULTS)/5_4_eco_slow.odb
+ECO_SLOW_REPORT    = $(REPORTS)/5_4_eco_slow.rpt
 
 # ---------------------------------------------------------------- margins
 # Hold is repaired to 0.05 ns. Hold buffers, old and new, stay under 8% of
@@ -29,18 +32,20 @@ ECO_HOLD_AREA_CAP ?= 8
 ECO_CLOCK_DRIFT   ?= 0.010
 ECO_ANTENNA_ROUNDS ?= 3
 
-# The fast corner alone is loaded. With both, the sample clock gets the slow
+# Each session loads one corner. With both, the sample clock gets the slow
 # corner's latency up to its divider at the fast one too, which hides hold
 # misses of paths that it launches and shows others that are not there.
-# Setup at the slow corner is judged by the final report and sign-off.
+# Run R3 repaired the fast corner alone and left -0.297 ns of hold at SRAM
+# data pins and a 2.8 mm net with 6.3 ns of slew at the slow corner. At the
+# slow corner hold repair keeps 0.05 ns of setup slack.
 ECO_CORNERS       ?= fast
+ECO_SLOW_HOLD_SETUP ?= 0.05
 
 # Test-mode pins that the clock tree stage left short of hold or removal
-# get more delay cells here, measured on the routed chip. The delay cell
-# takes about 0.24 ns at the fast corner where the edit counts 0.30, so
-# the cells are counted to 0.5 ns of slack.
+# get more delay cells here, measured on the routed chip, counted to
+# 0.3 ns of slack.
 ECO_TEST_MARGIN   ?= 0.25
-ECO_TEST_SETTLE   ?= 0.50
+ECO_TEST_SETTLE   ?= 0.30
 
 # ---------------------------------------------------------------- environment
 # FLOW_ENV gives RESULTS, REPORTS and SLOW_LIB_FILES. The rest comes from the

@@ -23,6 +23,9 @@ set rcx_rules     [setting RCX_RULES $platform_dir/rcx_patterns.rules]
 set hold_margin   [setting ECO_HOLD_MARGIN 0.05]
 set setup_margin  [setting ECO_SETUP_MARGIN 0.0]
 set hold_setup    [setting ECO_HOLD_SETUP_MARGIN 6.0]
+set pass          [setting ECO_PASS route]
+set repair_slew   [setting ECO_REPAIR_DESIGN 1]
+set repair_setup  [setting ECO_REPAIR_SETUP 1]
 set hold_cap      [setting ECO_HOLD_AREA_CAP 8.0]
 set hold_limit    10.0   ;# the specification's, percent of the cell area
 set clock_drift   [setting ECO_CLOCK_DRIFT 0.010]
@@ -359,16 +362,20 @@ est::set_parasitics_src placement
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
-repair_design -match_cell_footprint -verbose
+if {$repair_slew} {
+  repair_design -match_cell_footprint -verbose
+}
 
 # repair_timing switches itself to global routes on a routed design, where
 # only the changed nets have one. Its buffer moves fail on the others
 # (RSZ-0075) or stop the repair (RSZ-0074), so setup is repaired by sizing
 # and pin swaps, and hold by delay cells. The resizer allows at least 100 hold buffers
 # whatever the percentage, which only matters on a small block.
-hold_sinks 1
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -match_cell_footprint -verbose
-hold_sinks 0
+if {$repair_setup} {
+  hold_sinks 1
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -match_cell_footprint -verbose
+  hold_sinks 0
+}
 if {$hold_count > 0} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup \
     -max_buffer_percent $hold_percent -match_cell_footprint -verbose
@@ -378,9 +385,11 @@ if {$hold_count > 0} {
 
 # Delay cells on paths that also miss setup cost setup slack, which a
 # second setup pass wins back by sizing.
-hold_sinks 1
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -match_cell_footprint -verbose
-hold_sinks 0
+if {$repair_setup} {
+  hold_sinks 1
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -match_cell_footprint -verbose
+  hold_sinks 0
+}
 slack_figures estimate
 
 # Checked again at the end, but a breach here saves the routing time
@@ -491,6 +500,36 @@ foreach net [$block getNets] {
 }
 utl::info FLW 310 "[llength $added] cells added, $resized resized, $removed removed, $unwired nets to route again"
 figure "cells changed" [list $resized $removed $unwired]
+
+# ---------------------------------------------------------------- placement pass
+# A pass at one corner can end here. The next pass, at the other corner,
+# reads this database and routes the nets of both.
+if {$pass eq "place"} {
+  dict for {key names} $touch_before {
+    dict for {name flag} $names {
+      set object [expr {$key eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+      if {$object ne "NULL"} {
+        $object setDoNotTouch $flag
+      }
+    }
+  }
+  write_db $output
+  set lines [list "Post-route repair of [$block getName], placement pass at $corners" \
+    "  input  $input" "  output $output" \
+    "  hold margin $hold_margin ns, hold setup margin $hold_setup ns, [elapsed] min" ""]
+  foreach stage {before estimate} {
+    lappend lines [format "  %-9s %-6s %10.3f %10.3f %10.3f %10.3f" $stage $corners \
+      {*}[dict get $figures "slack $stage $corners"]]
+  }
+  lappend lines "" [format "  %d cells added, %d resized, %d removed, %d nets to route" \
+    [llength $added] $resized $removed $unwired]
+  set handle [open $report_file w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+  utl::info FLW 322 "Placement pass written to $output after [elapsed] min"
+  exit 0
+}
 
 # ---------------------------------------------------------------- detailed route
 # A rerouted region can leave a pin of an untouched net without an access

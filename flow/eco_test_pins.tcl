@@ -18,7 +18,14 @@ read_db $::env(TEST_PINS_ODB)
 read_sdc $::env(TEST_PINS_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# On a routed chip the extraction counts: placement estimates read the
+# chain heads' clock up to 0.4 ns early in run R3
+if {[info exists ::env(TEST_PINS_SPEF)] && $::env(TEST_PINS_SPEF) ne ""} {
+  read_spef $::env(TEST_PINS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set ports [get_ports {link_data[*] link_ctl[*] rst_n}]
 set paths [find_timing_paths -path_delay min -from $ports -slack_max $margin \
