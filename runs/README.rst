@@ -36,6 +36,7 @@ G3    3124da6   grt        \-        \-        \-         0         \-     1.654
 E2    b764f23   eco        \-        \-        -0.011     \-        0      1.667       route_3.rst
 R3    b764f23   gds        -0.686    -1.42     -0.297     \-        0      1.667       route_3.rst
 S3    b764f23   signoff    \-        \-        \-         \-        \-     \-          signoff_3.rst
+E3    95e0932   eco        0.213     0         -0.028     \-        \-     \-          signoff_3.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -43,6 +44,7 @@ its func timing sessions had not run when the session ended.
 
 From C7 on, slack comes from ``make corner-timing``, one corner a session:
 setup at the slow corner, hold the worse of the two corners (E2 is the fast
-corner alone, as the ECO reports it). The flow's own two-corner reports give
+corner alone, as the ECO reports it). E3 is a trial of the two-pass ECO on
+a copy of R3's routed database in a scratch folder, not a flow run. The flow's own two-corner reports give
 the divided sample clock the slow latency at the fast corner and are not
 used. S3 had not reported its timing checks when its record was written.

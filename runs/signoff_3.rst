@@ -73,8 +73,27 @@ both corners. Those figures use the flow's extraction, not sign-off's.
 ======
 
 The pending row for crossings is removed. The ECO stage now runs two
-sessions, slow then fast, and puts the reset pins' test-mode delay on the
-rst_n branch of their reset gates; the tree stage uses the same edit, so
-the next run starts again from the clock tree. A whole sign-off run takes
-more than two hours on this chip, and must start with at least that much
-of the session left.
+sessions, slow then fast, measures the test-mode pins on the routed chip's
+extraction, and puts the reset pins' test-mode delay on the rst_n branch of
+their reset gates. Trial E3 ran both passes on a copy of R3's routed
+database in a scratch folder, at four threads beside this run, with the
+test-mode pins still measured on placement estimates. ``make
+corner-timing``'s script on its result read:
+
+.. table:: One-corner slack of trial E3 against R3 (ns, worst setup / worst hold)
+
+   =========  ===============  ===============  ===============  ===============
+   Mode       R3 slow          R3 fast          E3 slow          E3 fast
+   =========  ===============  ===============  ===============  ===============
+   func       -0.686 / -0.297  +2.823 / -0.011  +0.213 / +0.031  +2.823 / -0.028
+   capture    +2.814 / -0.393  +3.818 / -0.218  +2.818 / -0.411  +3.819 / -0.247
+   =========  ===============  ===============  ===============  ===============
+
+The capture misses of E3 sit at the scan inputs of ``fall_half[0]`` and
+``fall_half[16]``, whose clock the placement estimate put 0.4 ns early; a
+session on E3's extraction lists both (-0.411 and -0.312 ns), and the stage
+now measures on the extraction. The fast pass moved one clock sink by
+0.115 ns. The tree stage reads the same delay edit, so the next make
+starts again from the clock tree. A whole sign-off run takes more than two
+hours on this chip, and must start with at least that much of the session
+left.
