@@ -156,31 +156,39 @@ global_route: $(STAMPS)/global_route.done
 route: $(STAMPS)/route.done
 
 # ---------------------------------------------------------------- post-route ECO
-# Two sessions with one corner each on the routed chip. The slow one
-# delays the test-mode pins, repairs slew, setup and hold and legalises,
-# the fast one repairs hold and routes what both changed.
+# The shift groups are trimmed on the routed extraction first, and their
+# new clock wires routed. Then two sessions with one corner each: the slow
+# one delays the test-mode pins, repairs slew, setup and hold and
+# legalises, the fast one repairs hold and routes what both changed.
 include flow/eco.mk
 
 $(eval $(call stage_hash,eco,$(FLOW_SDC) flow/config.mk $(ECO_FILES),route,$(ECO_OUTPUT)))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	rm -f $(ECO_OUTPUT) $(ECO_SLOW) $(ECO_TEST_PINS) $(ECO_INPUT_SPEF)
+	rm -f $(ECO_OUTPUT) $(ECO_SLOW) $(ECO_TEST_PINS) $(ECO_INPUT_SPEF) $(ECO_TRIM) $(ECO_TRIM_SPEF)
 	EXTRACT_ODB=$(ECO_INPUT) EXTRACT_SPEF=$(ECO_INPUT_SPEF) RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
 	  $(OPENROAD) flow/extract.tcl > $(LOGS)/5_4_extract.log 2>&1
 	test -s $(ECO_INPUT_SPEF)
+	$(FLOW_ENV) TRIM_INPUT=$(ECO_INPUT) TRIM_SPEF=$(ECO_INPUT_SPEF) TRIM_OUTPUT=$(ECO_TRIM) \
+	  TRIM_REPORT=$(ECO_TRIM_REPORT) TRIM_SDC=$(abspath constraints/shift.sdc) TRIM_WINDOW=$(ECO_TRIM_WINDOW) \
+	  TRIM_ROUTE_TCL=$(abspath flow/route_layers.tcl) FILL_CELLS=$(call ORFS_VAR,FILL_CELLS) \
+	  RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
+	  $(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(LOGS)/5_4_trim.log
+	test -s $(ECO_TRIM) && test -s $(ECO_TRIM_SPEF)
 	for mode in shift capture; do \
 	  for corner in slow fast; do \
 	    libs=$$([ $$corner = slow ] && echo $(call ORFS_VAR,SLOW_LIB_FILES) || echo $(call ORFS_VAR,FAST_LIB_FILES)); \
 	    name=$$([ $$corner = slow ] && echo $(SLOW_CORNER) || echo $(FAST_CORNER)); \
-	    TEST_PINS_MODE=$$mode TEST_PINS_CORNER=$$name TEST_PINS_LIBS="$$libs" TEST_PINS_ODB=$(ECO_INPUT) \
-	      TEST_PINS_SPEF=$(ECO_INPUT_SPEF) \
+	    TEST_PINS_MODE=$$mode TEST_PINS_CORNER=$$name TEST_PINS_LIBS="$$libs" TEST_PINS_ODB=$(ECO_TRIM) \
+	      TEST_PINS_SPEF=$(ECO_TRIM_SPEF) \
 	      TEST_PINS_SDC=constraints/$$mode.sdc TEST_PINS_OUT=$(ECO_TEST_PINS) TEST_PINS_MARGIN=$(ECO_TEST_MARGIN) \
 	      $(OPENROAD) flow/eco_test_pins.tcl > $(LOGS)/5_4_test_pins_$${mode}_$$corner.log 2>&1; \
 	    grep FLW-0341 $(LOGS)/5_4_test_pins_$${mode}_$$corner.log; \
 	  done; \
 	done
 	touch $(ECO_TEST_PINS)
-	$(FLOW_ENV) $(ECO_ENV) ECO_PASS=place CORNERS=slow ECO_OUTPUT=$(ECO_SLOW) ECO_REPORT=$(ECO_SLOW_REPORT) \
+	$(FLOW_ENV) $(ECO_ENV) ECO_PASS=place CORNERS=slow ECO_INPUT=$(ECO_TRIM) ECO_OUTPUT=$(ECO_SLOW) \
+	  ECO_REPORT=$(ECO_SLOW_REPORT) \
 	  ECO_HOLD_SETUP_MARGIN=$(ECO_SLOW_HOLD_SETUP) ECO_EDIT_TCL=$(abspath flow/eco_test_edit.tcl) \
 	  TEST_PINS_LIST=$(ECO_TEST_PINS) TEST_PINS_SETTLE=$(ECO_TEST_SETTLE) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_slow.log

@@ -9,11 +9,21 @@ ECO_INPUT          = $(RESULTS)/5_route.odb
 ECO_OUTPUT         = $(RESULTS)/5_4_eco.odb
 ECO_REPORT         = $(REPORTS)/5_4_eco.rpt
 ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl flow/eco_test_pins.tcl flow/extract.tcl \
-                     flow/eco_test_edit.tcl constraints/shift.sdc constraints/capture.sdc
+                     flow/eco_test_edit.tcl flow/clock_trim.tcl flow/clock_tree.tcl \
+                     constraints/shift.sdc constraints/capture.sdc
 ECO_TEST_PINS      = $(RESULTS)/5_4_test_pins.txt
 ECO_INPUT_SPEF     = $(RESULTS)/5_4_route.spef
 ECO_SLOW           = $(RESULTS)/5_4_eco_slow.odb
+ECO_TRIM           = $(RESULTS)/5_4_trim.odb
+ECO_TRIM_SPEF      = $(RESULTS)/5_4_trim.spef
+ECO_TRIM_REPORT    = $(REPORTS)/5_4_trim.rpt
 ECO_SLOW_REPORT    = $(REPORTS)/5_4_eco_slow.rpt
+
+# ---------------------------------------------------------------- clock trim
+# Each shift group is trimmed to a window of 0.45 ns on the routed
+# extraction, which leaves 0.15 ns of the 0.6 ns for the repairs and the
+# final routing that follow.
+ECO_TRIM_WINDOW   ?= 0.45
 
 # ---------------------------------------------------------------- margins
 # Hold is repaired to 0.05 ns. Hold buffers, old and new, stay under 8% of

@@ -43,9 +43,10 @@ close $handle
 # A reset pin takes its delay on the rst_n branch of the gate where rst_n
 # meets other logic (the soft-reset gate, the test-mode bypass mux), so
 # that functional resets such as the soft reset into the falling-edge
-# synchronizer keep their half-cycle recovery time.
+# synchronizer keep their half-cycle recovery time. The tree stage sources
+# this file inside a procedure, so the memo is global by name.
 set block [ord::get_db_block]
-set reset_memo [dict create]
+set ::reset_memo [dict create]
 
 proc reaches_reset {net depth} {
   global reset_memo
