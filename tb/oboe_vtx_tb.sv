@@ -674,12 +674,15 @@ module oboe_vtx_tb;
           event_delay();
           set_reset(1'b0);
           disturb_until = LAST_CYCLE;
+          // Copy the release cycle, because the player loop loads the next event
+          // into at_cycle and argument before this process runs.
           fork
+            automatic int release_cycle = at_cycle + argument;
             begin
-              wait_cycle(at_cycle + argument);
+              wait_cycle(release_cycle);
               event_delay();
               set_reset(1'b1);
-              disturb_until = at_cycle + argument + 16;
+              disturb_until = release_cycle + 16;
             end
           join_none
         end

@@ -16,6 +16,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from oboe_model import (Chip, Scenario, pack_coefficient, point_words,  # noqa: E402
                         run_words, twiddle_table)
 from oboe_model.link import header_word, link_word  # noqa: E402
+from oboe_model.stream import STREAM_SAMPLES, source_index  # noqa: E402
 from oboe_model.timeline import (ADDRESS_BAND, ADDRESS_BAND_COMMIT, ADDRESS_CONTROL,  # noqa: E402
                                  ADDRESS_GAIN, ADDRESS_STATUS, ADDRESS_SUPERFRAME,
                                  ADDRESS_TWIDDLE, EXPECTED_DETECTION, LATENCY_UNCERTAINTY,
@@ -498,12 +499,38 @@ def multiband():
     run.check(0, 0, 4416, realign=32)
     run.check(1, 0, 4000)
     run.check(2, 0, 1100)
+
+    # rst_n after the checked samples, while the lanes hold large samples
+    low = held_sample_cycle(run, 2, run_end(run, 3) - 100)
+    run.events.append((low, KIND_RESET, STALE_RESET_CYCLES, "rst_n"))
+    run.notes.append("At cycle %d rst_n falls for %d cycles while the stream lanes hold samples "
+                     "of at least %d on some line, and none of them may reach the outputs after "
+                     "the release." % (low, STALE_RESET_CYCLES, STALE_SAMPLE))
     run.expected_status = 0
-    run.finish(run_end(run, 3))
+    run.finish(low + STALE_RESET_CYCLES + 300)
     return run
 
 
 CLIP_GAIN = 0xF3A5
+STALE_RESET_CYCLES = 16
+STALE_SAMPLE = 300
+
+
+def held_sample_cycle(run, strobe_index, earliest):
+    """First cycle from earliest at which the samples streamed around it reach STALE_SAMPLE.
+
+    A lane holds an even and an odd sample for two sample periods, so the
+    search asks it of the even samples a few periods either side of the cycle.
+    """
+    run.chip = run.partial_chip(earliest + 2000)
+    period = run.stream_period(strobe_index)
+    samples = [np.asarray(line, dtype=np.int64) for line in period.symbol.samples]
+    first = -(-(earliest - period.start) // SAMPLE_CYCLES)
+    for index in range(first, STREAM_SAMPLES - 2):
+        around = source_index(np.arange(index - 6, index + 3, 2))
+        if all(max(abs(int(line[n])) for line in samples) >= STALE_SAMPLE for n in around):
+            return period.start + SAMPLE_CYCLES * index
+    raise AssertionError("%s: no large samples to hold over a reset" % run.name)
 
 
 def coefset():
@@ -1067,7 +1094,8 @@ PURPOSE = {
     "workload": "full load with coefficient updates in every gap, three whole symbols "
                 "checked, workload figure",
     "multiband": "two-band table, positions outside the table must not leak old samples, "
-                 "clipping in the precoder, the first two passes and the output",
+                 "clipping in the precoder, the first two passes and the output, rst_n while "
+                 "the stream lanes hold large samples",
     "coefset": "full coefficient set within two symbols, then bursts on the new set; runs cut "
                "short, headers that open no run, a run that wraps past 2047",
     "strobe": "strobes at the window edges, boundaries on the last tone in the precoder, one "
