@@ -165,15 +165,21 @@ include flow/eco.mk
 $(eval $(call stage_hash,eco,$(FLOW_SDC) flow/config.mk $(ECO_FILES),route,$(ECO_OUTPUT)))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	rm -f $(ECO_OUTPUT) $(ECO_SLOW) $(ECO_TEST_PINS) $(ECO_INPUT_SPEF) $(ECO_TRIM) $(ECO_TRIM_SPEF)
+	rm -f $(ECO_OUTPUT) $(ECO_SLOW) $(ECO_TEST_PINS) $(ECO_INPUT_SPEF) $(RESULTS)/5_4_trim*
 	EXTRACT_ODB=$(ECO_INPUT) EXTRACT_SPEF=$(ECO_INPUT_SPEF) RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
 	  $(OPENROAD) flow/extract.tcl > $(LOGS)/5_4_extract.log 2>&1
 	test -s $(ECO_INPUT_SPEF)
-	$(FLOW_ENV) TRIM_INPUT=$(ECO_INPUT) TRIM_SPEF=$(ECO_INPUT_SPEF) TRIM_OUTPUT=$(ECO_TRIM) \
-	  TRIM_REPORT=$(ECO_TRIM_REPORT) TRIM_SDC=$(abspath constraints/shift.sdc) TRIM_WINDOW=$(ECO_TRIM_WINDOW) \
-	  TRIM_ROUTE_TCL=$(abspath flow/route_layers.tcl) FILL_CELLS=$(call ORFS_VAR,FILL_CELLS) \
-	  RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
-	  $(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(LOGS)/5_4_trim.log
+	input=$(ECO_INPUT); spef=$(ECO_INPUT_SPEF); \
+	for round in $$(seq $(ECO_TRIM_ROUNDS)); do \
+	  output=$(RESULTS)/5_4_trim$$round.odb; \
+	  $(FLOW_ENV) TRIM_INPUT=$$input TRIM_SPEF=$$spef TRIM_OUTPUT=$$output \
+	    TRIM_REPORT=$(REPORTS)/5_4_trim$$round.rpt TRIM_SDC=$(abspath constraints/shift.sdc) \
+	    TRIM_WINDOW=$(ECO_TRIM_WINDOW) TRIM_ROUTE_TCL=$(abspath flow/route_layers.tcl) \
+	    FILL_CELLS=$(call ORFS_VAR,FILL_CELLS) RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
+	    $(OPENROAD) flow/clock_trim.tcl > $(LOGS)/5_4_trim$$round.log 2>&1 || exit 1; \
+	  grep FLW-0367 $(LOGS)/5_4_trim$$round.log; \
+	  input=$$output; spef=$(RESULTS)/5_4_trim$$round.spef; \
+	done
 	test -s $(ECO_TRIM) && test -s $(ECO_TRIM_SPEF)
 	for mode in shift capture; do \
 	  for corner in slow fast; do \

@@ -8,7 +8,9 @@
 # group gate are measured on the routed extraction at the slow corner, in
 # shift mode as the skew is judged, and delay cells go ahead of the highest
 # tree cells whose registers all sit early. Only delay is added, so each
-# group keeps its latest register as the top of its window.
+# group keeps its latest register as the top of its window. The delay of a
+# new cell is known only after routing, within about 0.1 ns, so the flow
+# runs this trim twice, and each delay stops a guard short of the top.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
@@ -27,6 +29,7 @@ set output       [setting TRIM_OUTPUT]
 set report_file  [setting TRIM_REPORT]
 set sdc_file     [setting TRIM_SDC]
 set window       [setting TRIM_WINDOW 0.45]
+set guard        [setting TRIM_GUARD 0.03]
 set fill_cells   [setting FILL_CELLS]
 set rcx_rules    [setting RCX_RULES $platform_dir/rcx_patterns.rules]
 set_thread_count [setting TRIM_THREADS [ord::thread_count]]
@@ -105,7 +108,8 @@ proc window_figures {latencies} {
 # ---------------------------------------------------------------- tree
 # Each tree cell is a node, entered by the pin that its parent net drives.
 # A node whose sinks include anything but the group's registers (an SRAM
-# clock pin, a forwarded clock) is never delayed as a whole.
+# clock pin, a forwarded clock) is never delayed as a whole. The tree
+# builder's dummy loads count as no sink.
 proc subtree {iterm} {
   global latencies sinks_below
   set key [pin_name $iterm]
@@ -115,7 +119,9 @@ proc subtree {iterm} {
   set output [clock_cell_output [$iterm getInst]]
   set values {}
   set frozen 0
-  if {$output eq "" || $output eq "NULL"} {
+  if {$output eq "NULL"} {
+    # The tree builder's dummy loads drive nothing
+  } elseif {$output eq ""} {
     if {[dict exists $latencies $key]} {
       lappend values [dict get $latencies $key]
     } else {
@@ -170,6 +176,25 @@ proc delay_node {iterm low high} {
     incr added_cells
     incr count
     set added [expr {[pin_arrival $iterm] - $start}]
+
+    # A cell that overshoots the window's top gives way to a shorter one
+    set shorter 0
+    foreach {master guess} $trim_cells {
+      if {$added <= $high} {
+        break
+      }
+      if {$master eq $cell} {
+        set shorter 1
+        continue
+      }
+      if {$shorter} {
+        [sta::sta_to_db_inst $buffer] swapMaster [[ord::get_db] findMaster $master]
+        set added [expr {[pin_arrival $iterm] - $start}]
+      }
+    }
+    if {$added > $high} {
+      break
+    }
   }
   dict set changed_nets [[$iterm getNet] getName] 1
   lappend trimmed [list [pin_name $iterm] $count $added $low $high]
@@ -189,12 +214,17 @@ proc trim_node {iterm top bottom} {
   }
   set output [clock_cell_output [$iterm getInst]]
   set need_low [expr {$bottom - $low_value}]
-  set need_high [expr {$top - $high_value}]
+  set need_high [expr {$top - $high_value - $::guard}]
   if {!$frozen && $need_low <= $need_high} {
     delay_node $iterm $need_low $need_high
     return
   }
-  if {$output eq "" || $output eq "NULL"} {
+  # Below a test clock mux or OR gate lie the link, ring and sample trees,
+  # whose functional insertion is budgeted on its own, so only the mux's
+  # group input may take delay
+  if {$output eq "" || $output eq "NULL"
+      || [regexp {u_clk_rst[./]u_(link|ring|sample)_mux[./]|u_clk_rst[./]u_(sample|fwd)_or[./]} \
+            [[$iterm getInst] getName]]} {
     return
   }
   foreach load [input_loads $output] {
@@ -271,13 +301,10 @@ utl::info FLW 365 "$added_cells delay cells at [llength $trimmed] tree pins, [di
 if {$added_cells > 0} {
   detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
+
+  # Each antenna round routes the whole chip again. The ECO's routing pass
+  # repairs antennas after its own changes, so they are only counted here.
   set antenna_nets [check_antennas]
-  if {$antenna_nets > 0} {
-    repair_antennas
-    detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    set antenna_nets [check_antennas]
-  }
   if {$violations > 0} {
     write_db ${output_stem}_failed.odb
     utl::error FLW 366 "The router left $violations violations, see ${report_stem}_drc.rpt."

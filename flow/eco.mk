@@ -14,16 +14,18 @@ ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl flow/eco_tes
 ECO_TEST_PINS      = $(RESULTS)/5_4_test_pins.txt
 ECO_INPUT_SPEF     = $(RESULTS)/5_4_route.spef
 ECO_SLOW           = $(RESULTS)/5_4_eco_slow.odb
-ECO_TRIM           = $(RESULTS)/5_4_trim.odb
-ECO_TRIM_SPEF      = $(RESULTS)/5_4_trim.spef
-ECO_TRIM_REPORT    = $(REPORTS)/5_4_trim.rpt
+ECO_TRIM           = $(RESULTS)/5_4_trim$(ECO_TRIM_ROUNDS).odb
+ECO_TRIM_SPEF      = $(RESULTS)/5_4_trim$(ECO_TRIM_ROUNDS).spef
 ECO_SLOW_REPORT    = $(REPORTS)/5_4_eco_slow.rpt
 
 # ---------------------------------------------------------------- clock trim
 # Each shift group is trimmed to a window of 0.45 ns on the routed
 # extraction, which leaves 0.15 ns of the 0.6 ns for the repairs and the
-# final routing that follow.
+# final routing that follow. One round on R3's routed database took the
+# groups from 0.94-1.07 ns to 0.52-0.69 ns, since a new cell's routed delay
+# differs from its estimate, so a second round trims what the first left.
 ECO_TRIM_WINDOW   ?= 0.45
+ECO_TRIM_ROUNDS   ?= 2
 
 # ---------------------------------------------------------------- margins
 # Hold is repaired to 0.05 ns. Hold buffers, old and new, stay under 8% of
