@@ -175,6 +175,9 @@ proc clock_state {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
       lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
         {*}[$inst getLocation] [$inst getOrient]]
     }
@@ -582,6 +585,15 @@ set violations [drt::detailed_route_num_drvs]
 # ---------------------------------------------------------------- antennas
 set antenna_rounds 0
 set antenna_nets [check_antennas -report_file ${report_stem}_antennas.rpt]
+
+# The clock trim's new clock wires may break the antenna rule too, and a
+# diode cannot join a dont_touch net (ODB-0373). Clock nets are released for
+# the repair, and the clock check below ignores the diodes on them.
+if {$antenna_nets > 0} {
+  dict for {name net} $clock_nets {
+    $net setDoNotTouch 0
+  }
+}
 while {$antenna_nets > 0 && $antenna_rounds < $antenna_max} {
   incr antenna_rounds
   repair_antennas
