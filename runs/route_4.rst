@@ -124,6 +124,8 @@ corner is the removal check of the falling-edge link capture registers
    Check                   Verdict  Figures
    ======================  =======  ==================================================
    check_scan              PASS     8 chains, 25.01% to 25.02% per shift edge
+   chain_sim (final)       PASS     22,490 shift pulses, 22,704 bits, no mismatch
+   check_shift_ir          PASS     VDD 0.450%, VSS 0.372% at the shift activity
    check_hold_buffers      PASS     2,256 cells, 2.26% of the standard-cell area
    check_floorplan         PASS     54.89% over the L at global placement, 90 pads
    check_clocks, shift     PASS     group skew 0.502, 0.509, 0.479, 0.453 ns

@@ -94,13 +94,13 @@ were not run.
 
 .. table:: Worst slack in S4's timing reports on R3 (ns, setup / hold)
 
-   =========  ===============  ===============  ===============
-   Mode       slow             typical          fast
-   =========  ===============  ===============  ===============
-   func       -0.290 / +0.834  +1.773 / +0.484  +2.925 / +0.293
-   shift      +8.530 / +0.598  +8.962 / +0.356  +9.211 / +0.219
-   capture    +17.553 / +0.915 +20.577 / +0.358 +22.275 / +0.043
-   =========  ===============  ===============  ===============
+   =========  ================  ================  ================
+   Mode       slow              typical           fast
+   =========  ================  ================  ================
+   func       -0.290 / +0.834   +1.773 / +0.484   +2.925 / +0.293
+   shift      +8.530 / +0.598   +8.962 / +0.356   +9.211 / +0.219
+   capture    +17.553 / +0.915  +20.577 / +0.358  +22.275 / +0.043
+   =========  ================  ================  ================
 
 The func miss is the recovery check from the soft-reset register into the
 falling-edge synchronizer ``u_fall_sync.q``, as in R3's own timing. Its
