@@ -37,11 +37,12 @@ E2    b764f23   eco        \-        \-        -0.011     \-        0      1.667
 R3    b764f23   gds        -0.686    -1.42     -0.297     \-        0      1.667       route_3.rst
 S3    b764f23   signoff    \-        \-        \-         \-        \-     \-          signoff_3.rst
 E3    95e0932   eco        0.213     0         -0.028     \-        \-     \-          signoff_3.rst
-S4    0dc703b   signoff    -0.290    \-        +0.043     \-        \-     \-          signoff_4.rst
+S4    0dc703b   signoff    -1.522    \-        -0.572     \-        \-     \-          signoff_4.rst
 C8    8d76cda   cts        \-        \-        \-         \-        \-     1.621       route_4.rst
 G4    4d10b24   grt        \-        \-        \-         0         \-     1.621       route_4.rst
 E4    32e3fff   eco        \-        \-        -0.047     \-        0      1.631       route_4.rst
 R4    32e3fff   gds        0.011     0         -0.111     \-        0      1.631       route_4.rst
+S5    067c7ff   signoff    -0.756    -6.08     -0.103     \-        \-     \-          route_4.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -53,8 +54,10 @@ corner alone, as the ECO reports it). E3 is a trial of the two-pass ECO on
 a copy of R3's routed database in a scratch folder, not a flow run. The flow's own two-corner reports give
 the divided sample clock the slow latency at the fast corner and are not
 used. S3 had not reported its timing checks when its record was written.
-S4 ran on R3's views, and its figures come from the timing reports that it
-wrote before its main process was killed, without a verdict (setup at the
-slow corner, hold the worst over every mode and corner). For R4 the hold
-figure is capture at the slow corner; func and shift at the fast corner
-read -0.047 ns.
+S4 ran on R3's views, and its figures are the worst paths of the timing
+reports that it wrote before its main process was killed, without a
+verdict (setup in func at the slow corner, hold the worst over every mode
+and corner). S5 is sign-off's timing group alone on R4, with sign-off's
+RC scaling (func at the slow corner). For R4 the hold figure is capture
+at the slow corner on the flow's extraction. Func and shift at the fast corner
+read -0.047 ns there.

@@ -138,3 +138,42 @@ macro's clock 1.2 ns ahead of its group's mean, but the facing flops of
 each macro now spread over 0.48 to 0.88 ns, more than the 0.4 ns band, so
 no tap point meets 1.0 to 1.4 ns for all of them. The trim balances each
 group as a whole, not the facing flops of a macro.
+
+6 Sign-off Timing (S5)
+======================
+
+S5 is ``signoff run signoff/oboe_vtx.toml --only timing -j 4`` on R4's
+final views (commit 067c7ff's configuration), alone on the machine but for
+R4's own checks. Parasitics and corners pass; slack and electrical are
+open on their pending rows, and the other timing checks had not printed
+when this record was written::
+
+   fail setup/func/slow_1p08V_125C: -0.75589 ns (at least 0), u_core.u_fft_line2.coef_c[9]$_DFF_P_/Q
+        to u_core.u_fft_line2.part_im[26]$_DFF_P_/D; 27 of 23756 endpoints miss, by 6.083 ns in all
+   fail hold/func/slow_1p08V_125C: -0.10257 ns, ... to u_core.u_coef_mem.u_bank3.u_macro/A_DIN[29]; 14 endpoints
+   fail hold/func/fast_1p32V_m40C: -0.018491 ns, ... to u_core.u_out_stream.g_lane[3].pair[16]$_DFFE_PP_/SCD
+   fail removal/capture/fast_1p32V_m40C: -0.066758 ns (at least 0), rst_n to u_core.u_link_rx.second_ctl[0]$_DFFE_NN0N_/RESET_B
+   fail hold/capture/slow_1p08V_125C: -0.043911 ns, ... to u_core.u_precoder.op_coef[0][39]$_DFF_P_/D
+   fail slew/func/slow_1p08V_125C: 460 pins over; worst u_core.u_fft_line2.x_im[12]$_DFF_P_/D 7.498 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 209 pins over; worst u_core.u_fft_line2.x_im[8]$_DFF_P_/Q 694.8 fF (at most 300)
+
+.. table:: Worst slack of S5 against R4's one-corner figures (ns, setup / hold)
+
+   =========  ================  ================  ================  ================
+   Mode       S5 slow           S5 fast           flow slow         flow fast
+   =========  ================  ================  ================  ================
+   func       -0.756 / -0.103   +2.377 / -0.018   +0.011 / +0.014   +2.370 / -0.047
+   shift      +3.421 / +0.027   +4.238 / -0.018   +3.517 / +0.066   +4.205 / -0.047
+   capture    +2.942 / -0.044   +3.759 / -0.067   +3.082 / -0.111   +3.663 / -0.047
+   =========  ================  ================  ================  ================
+
+Sign-off times the slow corner with 1.12 times the extracted capacitance
+and the fast one with 0.88 times, where ``make corner-timing`` and the ECO
+use the nominal extraction, so the flow's func setup of +0.011 ns is
+-0.756 ns at sign-off. Against S4's reports on R3 (-1.522 / -0.400 ns for
+func at the slow corner), setup improved by 0.77 ns and hold by 0.30 ns.
+The worst slew and capacitance misses are on nets driven by single
+registers of the transform engine. Whether the flow's repairs see the
+specification's 300 fF limit has not been checked; that is the first
+suspect. Next, the flow's repairs should use the sign-off RC scaling and
+that limit.

@@ -87,28 +87,28 @@ step, which names ABC's cells for the unit counts, is the first suspect.
 ==================================
 
 The timing sessions of all nine mode and corner pairs had written their
-reports before the main process was killed. Their first paths give the
-figures below, as the sign-off tool's own extraction and STA read them.
-They carry no verdict, and the exceptions, constraint and clock checks
-were not run.
+reports before the main process was killed. The worst slack among the
+paths of each report is given below, as the sign-off tool's own extraction
+and STA read them. They carry no verdict, and the exceptions, constraint
+and clock checks were not run.
 
 .. table:: Worst slack in S4's timing reports on R3 (ns, setup / hold)
 
    =========  ================  ================  ================
    Mode       slow              typical           fast
    =========  ================  ================  ================
-   func       -0.290 / +0.834   +1.773 / +0.484   +2.925 / +0.293
-   shift      +8.530 / +0.598   +8.962 / +0.356   +9.211 / +0.219
-   capture    +17.553 / +0.915  +20.577 / +0.358  +22.275 / +0.043
+   func       -1.522 / -0.400   +1.773 / -0.111   +2.770 / -0.039
+   shift      +3.713 / -0.036   +4.085 / +0.074   +4.313 / +0.031
+   capture    +2.829 / -0.572   +3.448 / -0.319   +3.821 / -0.135
    =========  ================  ================  ================
 
-The func miss is the recovery check from the soft-reset register into the
-falling-edge synchronizer ``u_fall_sync.q``, as in R3's own timing. Its
-clock path shows a second problem: the group 3 clock gate
-(``sg13g2_slgcp_1``) drives 291 fF with 1.83 ns of slew and 1.35 ns of
-delay. Hold is met in every mode at every corner in these reports, where
-``make corner-timing`` on the flow's extraction had read -0.297 ns (func,
-slow) and -0.393 ns (capture, slow); the difference has not been traced.
+These are worse than ``make corner-timing`` read on the same database
+(func -0.686 / -0.297 ns at the slow corner), because sign-off times the
+slow corner with 1.12 times the extracted capacitance and the fast one
+with 0.88 times. The clock path of one recovery check into the
+falling-edge reset synchronizer shows a second problem: the group 3 clock
+gate (``sg13g2_slgcp_1``) drives 291 fF with 1.83 ns of slew and 1.35 ns
+of delay.
 
 4 DRC Decks Without a Verdict
 =============================
