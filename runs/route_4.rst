@@ -145,8 +145,8 @@ group as a whole, not the facing flops of a macro.
 S5 is ``signoff run signoff/oboe_vtx.toml --only timing -j 4`` on R4's
 final views (commit 067c7ff's configuration), alone on the machine but for
 R4's own checks. Parasitics and corners pass; slack and electrical are
-open on their pending rows, and the other timing checks had not printed
-when this record was written::
+open on their pending rows, sdc passes, clocks is open, and constrained
+and exceptions fail (``SIGNOFF FAIL``, 45 minutes)::
 
    fail setup/func/slow_1p08V_125C: -0.75589 ns (at least 0), u_core.u_fft_line2.coef_c[9]$_DFF_P_/Q
         to u_core.u_fft_line2.part_im[26]$_DFF_P_/D; 27 of 23756 endpoints miss, by 6.083 ns in all
@@ -177,3 +177,15 @@ registers of the transform engine. Whether the flow's repairs see the
 specification's 300 fF limit has not been checked; that is the first
 suspect. Next, the flow's repairs should use the sign-off RC scaling and
 that limit.
+
+The clock check finds 14 register clock pins with up to 760 ps of slew at
+the typical corner (150 ps allowed), the worst at
+``u_fft_line2.part_im[59]/CLK``. The clock trim's delay cells drive some
+registers directly, which is the first suspect; it has not been traced.
+The constrained check finds unbounded func paths from link_clk into the
+scan inputs of four chain heads, and the exceptions check finds that the
+shift-mode hold false path to the falling-edge link capture D pins
+(``constraints/shift.sdc`` line 82) matches no path, probably since the
+RTL change of commit 412a4d1. It also notes that the multicycle paths of
+lines 110 and 111 of that file still need a proof or a testbench
+assertion. Each is a row in ``signoff/pending``.
