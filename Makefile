@@ -155,51 +155,70 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 global_route: $(STAMPS)/global_route.done
 route: $(STAMPS)/route.done
 
-# ---------------------------------------------------------------- post-route ECO
-# The shift groups are trimmed on the routed extraction first, and their
-# new clock wires routed. Then two sessions with one corner each: the slow
-# one delays the test-mode pins, repairs slew, setup and hold and
-# legalises, the fast one repairs hold and routes what both changed.
-include flow/eco.mk
+# ---------------------------------------------------------------- clock trim
+# The shift groups are trimmed on the routed extraction, and their new clock
+# wires routed.
+include flow/trim.mk
 
-$(eval $(call stage_hash,eco,$(FLOW_SDC) flow/config.mk $(ECO_FILES),route,$(ECO_OUTPUT)))
+$(eval $(call stage_hash,trim,$(FLOW_SDC) flow/config.mk $(TRIM_FILES),route,$(TRIM_OUTPUT)))
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	rm -f $(ECO_OUTPUT) $(ECO_SLOW) $(ECO_TEST_PINS) $(ECO_INPUT_SPEF) $(RESULTS)/5_4_trim*
-	EXTRACT_ODB=$(ECO_INPUT) EXTRACT_SPEF=$(ECO_INPUT_SPEF) RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
+$(STAMPS)/trim.done: $(STAMPS)/trim.hash
+	rm -f $(TRIM_INPUT_SPEF) $(RESULTS)/5_4_trim*
+	EXTRACT_ODB=$(TRIM_INPUT) EXTRACT_SPEF=$(TRIM_INPUT_SPEF) RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
 	  $(OPENROAD) flow/extract.tcl > $(LOGS)/5_4_extract.log 2>&1
-	test -s $(ECO_INPUT_SPEF)
-	input=$(ECO_INPUT); spef=$(ECO_INPUT_SPEF); \
-	for round in $$(seq $(ECO_TRIM_ROUNDS)); do \
+	test -s $(TRIM_INPUT_SPEF)
+	input=$(TRIM_INPUT); spef=$(TRIM_INPUT_SPEF); \
+	for round in $$(seq $(TRIM_ROUNDS)); do \
 	  output=$(RESULTS)/5_4_trim$$round.odb; \
 	  $(FLOW_ENV) TRIM_INPUT=$$input TRIM_SPEF=$$spef TRIM_OUTPUT=$$output \
 	    TRIM_REPORT=$(REPORTS)/5_4_trim$$round.rpt TRIM_SDC=$(abspath constraints/shift.sdc) \
-	    TRIM_WINDOW=$(ECO_TRIM_WINDOW) TRIM_ROUTE_TCL=$(abspath flow/route_layers.tcl) \
+	    TRIM_WINDOW=$(TRIM_WINDOW) TRIM_ROUTE_TCL=$(abspath flow/route_layers.tcl) \
 	    FILL_CELLS=$(call ORFS_VAR,FILL_CELLS) RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
 	    $(OPENROAD) flow/clock_trim.tcl > $(LOGS)/5_4_trim$$round.log 2>&1 || exit 1; \
 	  grep FLW-0367 $(LOGS)/5_4_trim$$round.log; \
 	  input=$$output; spef=$(RESULTS)/5_4_trim$$round.spef; \
 	done
-	test -s $(ECO_TRIM) && test -s $(ECO_TRIM_SPEF)
+	test -s $(TRIM_OUTPUT) && test -s $(TRIM_OUTPUT_SPEF)
+	cp $< $@
+
+.PHONY: trim
+trim: $(STAMPS)/trim.done
+
+# ---------------------------------------------------------------- post-route ECO
+# Two sessions with one corner each: the slow one delays the test-mode
+# pins, buffers long nets, repairs slew, setup and hold and legalises, the
+# fast one repairs hold and routes what both changed.
+include flow/eco.mk
+
+$(eval $(call stage_hash,eco,$(FLOW_SDC) flow/config.mk $(ECO_FILES),trim,$(ECO_OUTPUT)))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	rm -f $(ECO_OUTPUT) $(ECO_SLOW) $(ECO_TEST_PINS) $(RESULTS)/5_4_eco*
+	for corner in slow fast; do \
+	  scale=$$([ $$corner = slow ] && echo $(ECO_SLOW_CAP_SCALE) || echo $(ECO_FAST_CAP_SCALE)); \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(TRIM_OUTPUT_SPEF) > $(RESULTS)/5_4_eco_test_$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF" $(RESULTS)/5_4_eco_test_$$corner.spef; \
+	done
 	for mode in shift capture; do \
 	  for corner in slow fast; do \
 	    libs=$$([ $$corner = slow ] && echo $(call ORFS_VAR,SLOW_LIB_FILES) || echo $(call ORFS_VAR,FAST_LIB_FILES)); \
 	    name=$$([ $$corner = slow ] && echo $(SLOW_CORNER) || echo $(FAST_CORNER)); \
-	    TEST_PINS_MODE=$$mode TEST_PINS_CORNER=$$name TEST_PINS_LIBS="$$libs" TEST_PINS_ODB=$(ECO_TRIM) \
-	      TEST_PINS_SPEF=$(ECO_TRIM_SPEF) \
+	    TEST_PINS_MODE=$$mode TEST_PINS_CORNER=$$name TEST_PINS_LIBS="$$libs" TEST_PINS_ODB=$(ECO_INPUT) \
+	      TEST_PINS_SPEF=$(RESULTS)/5_4_eco_test_$$corner.spef \
 	      TEST_PINS_SDC=constraints/$$mode.sdc TEST_PINS_OUT=$(ECO_TEST_PINS) TEST_PINS_MARGIN=$(ECO_TEST_MARGIN) \
 	      $(OPENROAD) flow/eco_test_pins.tcl > $(LOGS)/5_4_test_pins_$${mode}_$$corner.log 2>&1; \
 	    grep FLW-0341 $(LOGS)/5_4_test_pins_$${mode}_$$corner.log; \
 	  done; \
 	done
 	touch $(ECO_TEST_PINS)
-	$(FLOW_ENV) $(ECO_ENV) ECO_PASS=place CORNERS=slow ECO_INPUT=$(ECO_TRIM) ECO_OUTPUT=$(ECO_SLOW) \
-	  ECO_REPORT=$(ECO_SLOW_REPORT) \
+	$(FLOW_ENV) $(ECO_ENV) ECO_PASS=place CORNERS=slow ECO_OUTPUT=$(ECO_SLOW) \
+	  ECO_REPORT=$(ECO_SLOW_REPORT) ECO_CAP_SCALE=$(ECO_SLOW_CAP_SCALE) ECO_LONG_SLEW=$(ECO_LONG_SLEW) \
 	  ECO_HOLD_SETUP_MARGIN=$(ECO_SLOW_HOLD_SETUP) ECO_EDIT_TCL=$(abspath flow/eco_test_edit.tcl) \
 	  TEST_PINS_LIST=$(ECO_TEST_PINS) TEST_PINS_SETTLE=$(ECO_TEST_SETTLE) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_slow.log
 	test -s $(ECO_SLOW)
 	$(FLOW_ENV) $(ECO_ENV) ECO_PASS=route CORNERS=fast ECO_INPUT=$(ECO_SLOW) ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 \
+	  ECO_CAP_SCALE=$(ECO_FAST_CAP_SCALE) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 	test -s $(ECO_OUTPUT)
 	cp $< $@

@@ -70,17 +70,6 @@ for {set bit 8} {$bit < 24} {incr bit} {
 set_input_delay -clock shift_clk0 -clock_fall -max 10.0 $group0_inputs
 set_input_delay -clock shift_clk0 -clock_fall -min 0.0 $group0_inputs
 
-# The link inputs also reach the D inputs of the falling-edge capture flops,
-# which scan_en deselects in shift. Those inputs change right at the edge
-# that these flops sample, and a hold fix there would eat the functional
-# link window, so the D inputs take no hold check from the ports in shift.
-# scripts/check_scan.py proves on the final database that every chained
-# flop takes SCE from the scan_en pad, so no D input is selected here.
-set link_inputs [get_ports {link_data[*] link_ctl[*]}]
-set falling_flops [get_cells -hierarchical {*u_link_rx?second_data* *u_link_rx?second_ctl*}]
-set falling_capture [get_pins -of_objects $falling_flops -filter "lib_pin_name == D"]
-set_false_path -hold -from $link_inputs -to $falling_capture
-
 # Group 2: output registers and forwarded clocks
 set group2_outputs [get_ports {out_clk0 out_clk1}]
 for {set bit 4} {$bit < 14} {incr bit} {
@@ -104,7 +93,9 @@ set_output_delay -clock shift_clk3 -min 0.0 [get_ports ring_out]
 # bound on these paths, and the hold check stays at its own edge.
 # scripts/check_scan.py proves both structural facts on the final database:
 # every chained flop takes SCE from the scan_en pad, and every chain stays
-# inside one group.
+# inside one group. scripts/chain_sim.sh shifts patterns through every chain
+# of the final netlist with scan_en high and compares each unloaded bit, so
+# a flop that took its D input in shift fails it.
 foreach group {0 1 2 3} {
     set others [get_clocks [lsearch -all -inline -not {shift_clk0 shift_clk1 shift_clk2 shift_clk3} shift_clk$group]]
     set_multicycle_path 2 -setup -from [get_clocks shift_clk$group] -to $others

@@ -3,29 +3,29 @@
 # ---------------------------------------------------------------------------
 
 # Included by the Makefile, whose paths and ORFS_VAR it uses. The stage reads
-# the routed chip and writes 5_4_eco.odb with its SPEF beside it. The final
+# the trimmed chip and writes 5_4_eco.odb with its SPEF beside it. The final
 # stage starts from that database.
-ECO_INPUT          = $(RESULTS)/5_route.odb
+ECO_INPUT          = $(TRIM_OUTPUT)
 ECO_OUTPUT         = $(RESULTS)/5_4_eco.odb
 ECO_REPORT         = $(REPORTS)/5_4_eco.rpt
-ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl flow/eco_test_pins.tcl flow/extract.tcl \
-                     flow/eco_test_edit.tcl flow/clock_trim.tcl flow/clock_tree.tcl \
-                     constraints/shift.sdc constraints/capture.sdc
+ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl flow/eco_test_pins.tcl \
+                     flow/eco_test_edit.tcl constraints/shift.sdc constraints/capture.sdc
 ECO_TEST_PINS      = $(RESULTS)/5_4_test_pins.txt
-ECO_INPUT_SPEF     = $(RESULTS)/5_4_route.spef
 ECO_SLOW           = $(RESULTS)/5_4_eco_slow.odb
-ECO_TRIM           = $(RESULTS)/5_4_trim$(ECO_TRIM_ROUNDS).odb
-ECO_TRIM_SPEF      = $(RESULTS)/5_4_trim$(ECO_TRIM_ROUNDS).spef
 ECO_SLOW_REPORT    = $(REPORTS)/5_4_eco_slow.rpt
 
-# ---------------------------------------------------------------- clock trim
-# Each shift group is trimmed to a window of 0.45 ns on the routed
-# extraction, which leaves 0.15 ns of the 0.6 ns for the repairs and the
-# final routing that follow. One round on R3's routed database took the
-# groups from 0.94-1.07 ns to 0.52-0.69 ns, since a new cell's routed delay
-# differs from its estimate, so a second round trims what the first left.
-ECO_TRIM_WINDOW   ?= 0.45
-ECO_TRIM_ROUNDS   ?= 2
+# ---------------------------------------------------------------- parasitics
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one. Each pass reads its corner's scaling, and the
+# test-mode pins are measured on copies of the trimmed SPEF scaled alike.
+ECO_SLOW_CAP_SCALE ?= 1.12
+ECO_FAST_CAP_SCALE ?= 0.88
+
+# Drivers whose extracted slew at the slow corner exceeds 1.0 ns, 40% of
+# the Liberty limit, get a buffer beside them in the slow pass. On R4's
+# trimmed chip 794 drivers were above 1.2 ns. The worst net traced there
+# ran round a macro row, with 2.66 mm of wire for 0.44 mm between its pins.
+ECO_LONG_SLEW     ?= 1.0
 
 # ---------------------------------------------------------------- margins
 # Hold is repaired to 0.05 ns. Hold buffers, old and new, stay under 8% of

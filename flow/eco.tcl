@@ -29,6 +29,9 @@ set repair_setup  [setting ECO_REPAIR_SETUP 1]
 set hold_cap      [setting ECO_HOLD_AREA_CAP 8.0]
 set hold_limit    10.0   ;# the specification's, percent of the cell area
 set clock_drift   [setting ECO_CLOCK_DRIFT 0.010]
+set cap_scale     [setting ECO_CAP_SCALE 1.0]
+set long_slew     [setting ECO_LONG_SLEW 0]
+set long_buffer   [setting ECO_LONG_BUFFER sg13g2_buf_8]
 set antenna_max   [setting ECO_ANTENNA_ROUNDS 3]
 set fill_cells    [setting FILL_CELLS]
 set dont_use      [setting DONT_USE_CELLS]
@@ -92,13 +95,34 @@ if {[info exists ::env(ECO_ROUTE_TCL)] && $::env(ECO_ROUTE_TCL) ne ""} {
 # only once its database has been written.
 define_process_corner -ext_model_index 0 X
 
+# Sign-off extracts with the tech LEF's cut resistances, while the database
+# holds the tenth of them that the platform's RC script sets. Its slow and
+# fast corners then scale the nominal capacitance by ECO_CAP_SCALE (1.12
+# and 0.88), which the SPEF's unit line carries here as well.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc set_cut_resistance {} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 proc read_corners {spef} {
+  if {$::cap_scale != 1.0} {
+    set scaled [file rootname $spef]_scaled.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $::cap_scale PF/" $spef > $scaled
+    if {[catch {exec grep -m1 -c "^\\*C_UNIT $::cap_scale PF" $scaled} count] || $count != 1} {
+      utl::error FLW 323 "The capacitance unit of $spef was not scaled."
+    }
+    set spef $scaled
+  }
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
 }
 
 proc extract_here {spef} {
+  set_cut_resistance
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
   file delete -force [$::block getName].totCap
@@ -109,6 +133,9 @@ proc extract_apart {database spef} {
   set script [file rootname $spef]_extract.tcl
   set handle [open $script w]
   puts $handle "read_db {$database}"
+  dict for {layer ohms} $::cut_resistance {
+    puts $handle "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
   puts $handle "define_process_corner -ext_model_index 0 X"
   puts $handle "extract_parasitics -ext_model_file {$::rcx_rules}"
   puts $handle "write_spef {$spef}"
@@ -359,6 +386,45 @@ set cells_before [cell_record]
 # and the extracted parasitics of the nets that it leaves alone stay.
 global_route -start_incremental
 est::set_parasitics_src placement
+
+# ---------------------------------------------------------------- long nets
+# Nets that the router took round a macro row carry several times their
+# placement estimate, so repair_design, which buffers from Steiner trees,
+# leaves them alone, and a register that it sizes up is given back its size
+# below. Each driver whose extracted slew exceeds ECO_LONG_SLEW gets a strong
+# buffer beside it instead.
+if {$long_slew > 0} {
+  set long_drivers {}
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || [dict exists $clock_cells [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]
+            || [dict exists $clock_nets [$net getName]] || [$net getBTermCount] > 0} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max] > $long_slew} {
+        lappend long_drivers [list $inst $pin]
+      }
+    }
+  }
+
+  set long_count 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach driver $long_drivers {
+    lassign $driver inst pin
+    lassign [$inst getLocation] x y
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $long_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name long_buffer_$long_count -net_name long_net_$long_count
+    incr long_count
+  }
+  utl::info FLW 324 "$long_count drivers over $long_slew ns of slew given a $long_buffer"
+  figure "long nets" $long_count
+}
 
 # Edits of the stage's own, such as delay cells for test-mode hold, go in
 # with the repair so that their nets are routed again with it
