@@ -62,13 +62,13 @@
     "plusargs": [
       "+test=workload",
       "+test=multiband",
-      "+test=coefset",
+      "+test=coefset +capture_hold",
       "+test=strobe",
       "+test=burst_late",
       "+test=sync",
       "+test=reset_link",
       "+test=reset_core",
-      "+test=reset_chip",
+      "+test=reset_chip +capture_hold",
       "+test=ring",
       "+test=shift",
       "+test=shift_power"

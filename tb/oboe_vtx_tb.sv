@@ -32,10 +32,17 @@ module oboe_vtx_tb;
   localparam logic [23:0] PUMP_POINT       = 24'h5A0FF0;
   localparam logic [23:0] PUMP_PAYLOAD     = 24'hA5F00F;
   localparam int          OUT_IDLE_LIMIT   = 64;
+  localparam int          SYMBOL_CYCLES    = 22080;
+  localparam int          HOLD_SAMPLES     = 64;
+  localparam int          HOLD_FROM        = 200;
+  localparam int          HOLD_ENTER       = 40;
+  localparam int          HOLD_LEAVE       = 15200;
   localparam int          LAST_CYCLE       = 2147483647;
   localparam logic [14:0] ADDR_CONTROL     = 15'h0001;
   localparam logic [14:0] ADDR_STATUS      = 15'h0002;
   localparam logic [14:0] ADDR_ID          = 15'h0000;
+  localparam logic [14:0] ADDR_COMMIT      = 15'h0005;
+  localparam logic [14:0] ADDR_BAND0       = 15'h0010;
   localparam logic [31:0] CHIP_ID          = 32'h4F425658;
 
   // ---------------------------------------------------------------- pins
@@ -500,6 +507,28 @@ module oboe_vtx_tb;
     @(negedge ring_clk);
     if (control_at >= 0)
       control_write_done(ring_entry(from_mid, first + control_at)[31:0]);
+    ring_frame_end();
+    ring_busy = 1'b0;
+  endtask
+
+  // write frame of count copies of one word, for the bench's own sequences
+  task automatic ring_fill(input logic [14:0] address, input int count, input logic [31:0] value);
+    logic [15:0] command;
+
+    ring_busy = 1'b1;
+    command = {1'b1, address};
+    ring_frame_start();
+    for (int b = 15; b >= 0; b--) begin
+      ring_quiet_slot(command[b], "a write command");
+      if (b > 0)
+        @(negedge ring_clk);
+    end
+    for (int w = 0; w < count; w++)
+      for (int b = 31; b >= 0; b--) begin
+        @(negedge ring_clk);
+        ring_quiet_slot(value[b], "write data");
+      end
+    @(negedge ring_clk);
     ring_frame_end();
     ring_busy = 1'b0;
   endtask
@@ -1335,6 +1364,110 @@ module oboe_vtx_tb;
     check_chains();
   endtask
 
+  // ---------------------------------------------------------------- buffer hold in capture mode
+  // Symbol L, the last burst of the run, streams in period L+1 from the
+  // buffer that receives symbol L+2. An empty band table committed in period
+  // L+1 makes the transform of period L+2 run on zeros, and it runs in
+  // capture mode. The line buffers are disabled in test mode, so that
+  // transform must leave symbol L in place, and period L+3 must stream it
+  // again. The comparison starts near stream index 40, past the 16 samples
+  // that overlap the tail of the period before.
+  bit          hold_check    = 1'b0;
+  bit          hold_recorded = 1'b0;
+  int          hold_boundary = 0;
+  logic [55:0] hold_first [0:HOLD_SAMPLES-1];
+  logic [55:0] hold_again [0:HOLD_SAMPLES-1];
+
+  // Boundary of period L+1, from the strobe of the last burst. The boundary
+  // lies 3 to 12 cycles after a strobe, and the timer keeps its period.
+  function automatic int hold_period_start();
+    int last_point;
+    int strobe;
+    last_point = -1;
+    strobe     = -1;
+    for (int i = 0; i < link_count; i++)
+      if (link_mem[i][25:24] == 2'd1)
+        last_point = int'(link_mem[i][63:32]);
+    for (int i = 0; i < event_count; i++)
+      if (event_mem[i][31:24] == 8'd1 && int'(event_mem[i][63:32]) <= last_point)
+        strobe = int'(event_mem[i][63:32]);
+    if (strobe < 0)
+      return -1;
+    return strobe + SYMBOL_CYCLES + 8;
+  endfunction
+
+  // one sample of all four lines per out_clk0 period
+  task automatic hold_record(input int from_cycle, input bit again);
+    logic [55:0] value;
+    wait_cycle(from_cycle);
+    for (int k = 0; k < HOLD_SAMPLES; k++) begin
+      @(posedge out_clk0);
+      value[55:42] = out_data0;
+      value[27:14] = out_data1;
+      @(negedge out_clk0);
+      value[41:28] = out_data0;
+      value[13:0]  = out_data1;
+      if (again)
+        hold_again[k] = value;
+      else
+        hold_first[k] = value;
+    end
+  endtask
+
+  task automatic hold_reference();
+    hold_boundary = hold_period_start();
+    if (hold_boundary < 0)
+      fail("capture hold: the run has no burst to repeat");
+    hold_record(hold_boundary + HOLD_FROM, 1'b0);
+    hold_recorded = 1'b1;
+  endtask
+
+  task automatic capture_hold_check();
+    int boundary;
+    bit seen [0:3];
+
+    wait (hold_recorded);
+    seen = '{1'b0, 1'b0, 1'b0, 1'b0};
+    for (int k = 0; k < HOLD_SAMPLES; k++)
+      for (int line = 0; line < 4; line++)
+        if (hold_first[k][55 - 14 * line -: 14] != '0)
+          seen[line] = 1'b1;
+    for (int line = 0; line < 4; line++)
+      if (!seen[line])
+        fail($sformatf("capture hold: line %0d streams only zeros in the reference period", line));
+
+    // empty band table from period L+2
+    boundary = hold_boundary + SYMBOL_CYCLES;
+    ring_fill(ADDR_BAND0, 8, 32'd0);
+    ring_fill(ADDR_COMMIT, 1, 32'd0);
+    if (cycle > boundary - 64)
+      fail($sformatf("capture hold: the band commit ends at cycle %0d, after the boundary of cycle %0d",
+                     cycle, boundary));
+
+    // transform of period L+2 in capture mode
+    wait_cycle(boundary + HOLD_ENTER);
+    @(negedge clk);
+    disturb_until = LAST_CYCLE;
+    test_mode = 1'b1;
+    wait_cycle(boundary + HOLD_LEAVE);
+    @(negedge clk);
+    test_mode = 1'b0;
+    disturb_until = cycle + 64;
+    $display("capture hold: test mode from cycle %0d to %0d of the period from cycle %0d",
+             HOLD_ENTER, HOLD_LEAVE, boundary);
+
+    ring_read_frame(ADDR_COMMIT, 1);
+    if (read_words[0] !== 32'd0)
+      fail($sformatf("capture hold: BAND_COMMIT reads %08h in the held period, expected 0", read_words[0]));
+
+    hold_record(boundary + SYMBOL_CYCLES + HOLD_FROM, 1'b1);
+    for (int k = 0; k < HOLD_SAMPLES; k++)
+      if (hold_again[k] !== hold_first[k])
+        fail($sformatf("capture hold: sample %0d after the capture-mode transform is %s, two periods before %s",
+                       k, lines_text(hold_again[k]), lines_text(hold_first[k])));
+    $display("capture hold: %0d samples repeat those of two periods before", HOLD_SAMPLES);
+  endtask
+
   // ---------------------------------------------------------------- watchdog
   initial begin : watchdog
     real limit_ns;
@@ -1366,6 +1499,7 @@ module oboe_vtx_tb;
       @(never);
     end
 
+    hold_check = $test$plusargs("capture_hold");
     case_dir = {"tests/cases/", test_name};
     $display("run %s: clk %0d ps, vectors from %s", test_name, period_ps, case_dir);
     load_vectors();
@@ -1396,6 +1530,10 @@ module oboe_vtx_tb;
     @(posedge clk);
     cycle = -2;
     timeline_on = 1'b1;
+    if (hold_check)
+      fork
+        hold_reference();
+      join_none
     out_checks_on = 1'b1;
     wait_cycle(0);
     capture_on = 1'b1;
@@ -1414,6 +1552,9 @@ module oboe_vtx_tb;
 
     if (params[4] != 32'hFFFFFFFF)
       ring_status_check(params[4]);
+
+    if (hold_check)
+      capture_hold_check();
 
     if (params[6][0]) begin
       if (whole_symbols < 2)
