@@ -505,8 +505,8 @@ and pads that it connects to. The regions are shown in the next table.
 ================================ ==========================================================================
 Region                           Contents
 ================================ ==========================================================================
-South band, y 60 to 1,134 um     Four columns, one per line from west to east. Each stacks the line's
-                                 buffer 0 (mirrored, pins up), a 400 um channel with ``fft_line``,
+South band, y 60 to 1,333 um     Four columns, one per line from west to east. Each stacks the line's
+                                 buffer 0 (mirrored, pins up), a 600 um channel with ``fft_line``,
                                  ``line_mem`` and the stream lane, and buffer 1 (pins down).
 South strip below the columns    ``out_ddr`` beside the south pads, bus 0 under columns 0 and 1, bus 1
                                  under columns 2 and 3
@@ -520,12 +520,14 @@ West edge                        Link capture flip-flops beside their pads, on a
 North edge, west of the notch    ``ring_if`` and ``regs`` beside their pads
 ================================ ==========================================================================
 
-A column stacks 336.46 + 400 + 336.46 = 1,073 um. Its channel is
-784.48 x 400 um (0.314 mm2) and holds ``fft_line`` (about 9,300 cells),
+A column stacks 336.46 + 600 + 336.46 = 1,273 um. Its channel is
+784.48 x 600 um (0.471 mm2) and holds ``fft_line`` (about 9,300 cells),
 ``line_mem`` (about 580) and a quarter of ``out_stream`` (about 1,900), some
-11,800 cells or 0.18 mm2 at the synthesis of commit 3b8eac7. That fills about
-58% of the channel, and a 260 um channel would be about 90% full between two
-pin rows of 350 pins each. The 70 um gaps carry the north-south wires, because
+11,800 cells or 0.18 mm2 at the synthesis of commit 3b8eac7. Scan, the clock
+trees and repair bring that to about 0.24 mm2, which the placer spreads at a
+density of 0.60 over 0.40 mm2. In a 400 um channel (0.314 mm2) more than half
+of each ``fft_line`` was placed above the buffer 1 row, and its nets to the
+other half ran round the macros. The 70 um gaps carry the north-south wires, because
 Metal5 over the macros runs east-west only.
 
 The coefficient stack is 2 x 784.48 + 70 = 1,639 um wide and
@@ -534,7 +536,8 @@ edge. The lower pair is mirrored with pins up and the upper pair has pins
 down. The channel (0.33 mm2) holds ``precoder`` and ``coef_mem``, 14,348 cells
 or 0.21 mm2, which fills about 65% of it before the link receiver and about
 78% with it. Above the
-columns 2,049 um remain, so the stack leaves about 530 um for the middle band.
+columns 1,867 um remain, so the stack leaves about 350 um for the middle band.
+East of the stack the band is about 800 um tall, up to the notch.
 The north edge west of the notch is 2,357 um long, and the 624 um of it east
 of the stack take ``ring_if`` and ``regs``.
 

@@ -24,7 +24,7 @@ CHECK_ENV       = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_WORK=$(C
 
 # ---------------------------------------------------------------- clocks
 # Shift group skew, SRAM clock lead and slew, link_clk insertion
-$(eval $(call stage_hash,check_clocks_$(CHECK_STAGE),scripts/check_clocks.tcl constraints/func.sdc \
+$(eval $(call stage_hash,check_clocks_$(CHECK_STAGE),scripts/check_clocks.tcl flow/cut_resistance.tcl constraints/func.sdc \
   constraints/shift.sdc $(CHECK_ODB) $(CHECK_SPEF),$(CHECK_STAGE),$(REPORTS)/check_clocks_$(CHECK_STAGE).txt))
 
 $(STAMPS)/check_clocks_$(CHECK_STAGE).done: $(STAMPS)/check_clocks_$(CHECK_STAGE).hash

@@ -320,6 +320,7 @@ write_db $output
 
 # ---------------------------------------------------------------- after
 # Extraction reorders the wires, so it follows the write
+source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $output_stem.spef

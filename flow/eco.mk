@@ -8,7 +8,7 @@
 ECO_INPUT          = $(TRIM_OUTPUT)
 ECO_OUTPUT         = $(RESULTS)/5_4_eco.odb
 ECO_REPORT         = $(REPORTS)/5_4_eco.rpt
-ECO_FILES          = flow/eco.mk flow/eco.tcl flow/route_layers.tcl flow/eco_test_pins.tcl \
+ECO_FILES          = flow/eco.mk flow/eco.tcl flow/cut_resistance.tcl flow/route_layers.tcl flow/eco_test_pins.tcl \
                      flow/eco_test_edit.tcl constraints/shift.sdc constraints/capture.sdc
 ECO_TEST_PINS      = $(RESULTS)/5_4_test_pins.txt
 ECO_SLOW           = $(RESULTS)/5_4_eco_slow.odb

@@ -95,17 +95,9 @@ if {[info exists ::env(ECO_ROUTE_TCL)] && $::env(ECO_ROUTE_TCL) ne ""} {
 # only once its database has been written.
 define_process_corner -ext_model_index 0 X
 
-# Sign-off extracts with the tech LEF's cut resistances, while the database
-# holds the tenth of them that the platform's RC script sets. Its slow and
-# fast corners then scale the nominal capacitance by ECO_CAP_SCALE (1.12
-# and 0.88), which the SPEF's unit line carries here as well.
-set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-
-proc set_cut_resistance {} {
-  dict for {layer ohms} $::cut_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-}
+# Sign-off's slow and fast corners scale the nominal capacitance by
+# ECO_CAP_SCALE (1.12 and 0.88), which the SPEF's unit line carries here.
+set cut_script [file dirname [file normalize [info script]]]/cut_resistance.tcl
 
 proc read_corners {spef} {
   if {$::cap_scale != 1.0} {
@@ -122,7 +114,7 @@ proc read_corners {spef} {
 }
 
 proc extract_here {spef} {
-  set_cut_resistance
+  source $::cut_script
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
   file delete -force [$::block getName].totCap
@@ -133,9 +125,7 @@ proc extract_apart {database spef} {
   set script [file rootname $spef]_extract.tcl
   set handle [open $script w]
   puts $handle "read_db {$database}"
-  dict for {layer ohms} $::cut_resistance {
-    puts $handle "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
-  }
+  puts $handle "source {$::cut_script}"
   puts $handle "define_process_corner -ext_model_index 0 X"
   puts $handle "extract_parasitics -ext_model_file {$::rcx_rules}"
   puts $handle "write_spef {$spef}"

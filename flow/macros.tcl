@@ -25,9 +25,13 @@ set row_height 3.78
 # and the supply straps' vias.
 set macro_halo 10.0
 
+# A column's logic takes about 0.24 mm2 once scan, the trees and repair are
+# in, and 0.40 mm2 at the placer's density of 0.60. A 400 um channel
+# (0.31 mm2) left more than half of each fft_line above the buffer 1 row,
+# where its nets run round the macros.
 set edge_margin    60.0
 set column_gap     70.0
-set column_channel 400.0
+set column_channel 600.0
 set coef_channel   200.0
 
 # ---------------------------------------------------------------- helpers

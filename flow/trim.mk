@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------- files
 TRIM_INPUT         = $(RESULTS)/5_route.odb
 TRIM_INPUT_SPEF    = $(RESULTS)/5_4_route.spef
-TRIM_FILES         = flow/trim.mk flow/clock_trim.tcl flow/clock_tree.tcl flow/extract.tcl \
+TRIM_FILES         = flow/trim.mk flow/clock_trim.tcl flow/clock_tree.tcl flow/extract.tcl flow/cut_resistance.tcl \
                      flow/route_layers.tcl constraints/shift.sdc
 
 # ---------------------------------------------------------------- window

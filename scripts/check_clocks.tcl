@@ -109,6 +109,7 @@ if {$spef ne ""} {
   set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "$root/build/checks"}]
   file mkdir $work
   set spef $work/check_clocks_$mode.spef
+  source $root/flow/cut_resistance.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   write_spef $spef
