@@ -386,7 +386,7 @@ est::set_parasitics_src placement
 if {$long_slew > 0} {
   set long_drivers {}
   foreach inst [$block getInsts] {
-    if {![string match CORE* [[$inst getMaster] getType]] || [dict exists $clock_cells [$inst getName]]} {
+    if {![string match CORE* [[$inst getMaster] getType]] || [$inst isDoNotTouch]} {
       continue
     }
     foreach iterm [$inst getITerms] {
