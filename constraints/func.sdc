@@ -121,13 +121,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # scan_en held low deselects. The scan input's setup check has no scan-enable
 # condition, so the link word would otherwise be timed into those flops,
 # which never take it in this mode. scripts/check_scan.py proves on the final
-# database that every chained flop takes SCE from the scan_en pad. The paths
-# run through the link pads' core pins, so the link pins keep their input
-# timing. They cross into clk and sample_clk, and every crossing keeps a
-# bound, so they get one link_clk period instead of a false path.
+# database that every chained flop takes SCE from the scan_en pad. The
+# exception runs through the link pads' core pins rather than from the link
+# pins, which keep their input timing. A bound instead would have to be at
+# most one core period, which the test-mode delay cells on these paths
+# exceed (up to 17.6 ns from the link pin at the slow corner), and a bound
+# from the core pins makes them startpoints and drops the link pins' own
+# input timing.
 set scan_inputs [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_inputs]} {
-    set link_cores [get_pins {u_pad_link_data_*/p2c}]
-    set_max_delay 22.644 -ignore_clock_latency -through $link_cores -to $scan_inputs
-    set_false_path -hold -through $link_cores -to $scan_inputs
+    # Scan inputs of the chain heads, deselected by scan_en in this mode
+    set_false_path -through [get_pins {u_pad_link_data_*/p2c}] -to $scan_inputs
 }
