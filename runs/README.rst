@@ -43,6 +43,10 @@ G4    4d10b24   grt        \-        \-        \-         0         \-     1.621
 E4    32e3fff   eco        \-        \-        -0.047     \-        0      1.631       route_4.rst
 R4    32e3fff   gds        0.011     0         -0.111     \-        0      1.631       route_4.rst
 S5    067c7ff   signoff    -0.756    -6.08     -0.103     \-        \-     \-          route_4.rst
+S6    07b96c6   signoff    -0.756    -6.08     -0.103     \-        \-     \-          signoff_6.rst
+P5    07b96c6   placement  \-        \-        \-         \-        \-     \-          placement_2.rst
+E5    c6af28e   eco        \-        \-        -0.048     \-        0      1.650       eco_2.rst
+S7    dd896db   signoff    0.632     0         -0.248     \-        \-     \-          eco_2.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -60,4 +64,10 @@ verdict (setup in func at the slow corner, hold the worst over every mode
 and corner). S5 is sign-off's timing group alone on R4, with sign-off's
 RC scaling (func at the slow corner). For R4 the hold figure is capture
 at the slow corner on the flow's extraction. Func and shift at the fast corner
-read -0.047 ns there.
+read -0.047 ns there. S6 is a whole run on R4's views that the kernel killed after its
+rtl check; its timing figures equal S5's. P5 is a placement trial of 600 um
+line columns in a second checkout, judged by where the cells lie. E5 is
+the ECO stage of R4 run again with sign-off's parasitics, with R4's trim,
+and its hold figure is the ECO's own at the fast corner. S7 is two runs
+with ``--only`` on E5's views (timing and netlist groups; layout and deck
+groups), with hold the worst over every mode and corner.
