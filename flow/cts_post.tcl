@@ -44,6 +44,21 @@ foreach net [$block getNets] {
   utl::info FLW 235 "[$net getName]: [llength $loads] loads split over $parts buffers"
 }
 utl::info FLW 236 "$split_nets clock nets over a fanout of 8 split"
+
+# ---------------------------------------------------------------- group gate drivers
+# The group gates (sg13g2_slgcp_1, the kit's only clock gate with a test
+# enable) drove 150 to 320 fF of trunk with up to 2 ns of slew, so a trunk
+# that the ECO's router drew anew moved a whole group by 0.37 ns (run E5).
+# A buf_16 beside each gate takes the trunk's loads over. The gate keeps its
+# net, whose name the balance below looks for.
+set dbu [$block getDbUnitsPerMicron]
+for {set group 0} {$group < 4} {incr group} {
+  set gate [group_gate $group]
+  lassign [$gate getLocation] x y
+  set loads [lmap iterm [input_loads [[$gate findITerm GCLK] getNet]] {pin_name $iterm}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $loads] -buffer_name gate_drive_$group \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 estimate_parasitics -placement
 
 source $flow_dir/cts_balance.tcl
