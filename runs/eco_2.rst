@@ -184,3 +184,27 @@ group 2 (``hold.rpt`` of S7b)::
                                                                  -0.2478  slack (VIOLATED)
 
 The picture ``oboe_vtx_routed.png`` is E5's final database.
+
+6 Group Gate Drivers (Trial C9)
+===============================
+
+A buf_16 beside each group gate takes its trunk. Inserted with
+``insert_buffer -net``, it moved the gate's net name to the buffer's side,
+and the tree balance stopped on the link mux's test clock input
+(FLW-0211). With ``-load_pins`` the gate keeps its net (commit ad54377).
+Trial C9 ran the tree stage alone on R5's scan database, four threads, in
+a scratch folder:
+
+.. table:: Tree stage of R5 and trial C9
+
+   =========================  ============  ============
+   Figure                     R5 (771c11b)  C9 (ad54377)
+   =========================  ============  ============
+   Common register latency    5.316 ns      4.696 ns
+   Balance cells              46,238 um2    40,496 um2
+   Hold cells                 1.95%         1.92%
+   SRAM lead at the tree      1.10-1.41 ns  1.10-1.37 ns
+   =========================  ============  ============
+
+R5 was already past its tree stage without the drivers; the next run
+takes them.
