@@ -47,6 +47,7 @@ S6    07b96c6   signoff    -0.756    -6.08     -0.103     \-        \-     \-   
 P5    07b96c6   placement  \-        \-        \-         \-        \-     \-          placement_2.rst
 E5    c6af28e   eco        \-        \-        -0.048     \-        0      1.650       eco_2.rst
 S7    dd896db   signoff    0.632     0         -0.248     \-        \-     \-          eco_2.rst
+C9    ad54377   cts        \-        \-        \-         \-        \-     1.606       eco_2.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -70,4 +71,6 @@ line columns in a second checkout, judged by where the cells lie. E5 is
 the ECO stage of R4 run again with sign-off's parasitics, with R4's trim,
 and its hold figure is the ECO's own at the fast corner. S7 is two runs
 with ``--only`` on E5's views (timing and netlist groups; layout and deck
-groups), with hold the worst over every mode and corner.
+groups), with hold the worst over every mode and corner. C9 is the tree stage
+alone on R5's scan database in a scratch folder, a trial of the group gate
+drivers.
