@@ -97,7 +97,15 @@ was judged by two runs with ``--only`` from a checkout of commit dd896db
 with copies of E5's views: S7b with ``timing,gatesim,equiv,structure,
 crossings,size,lock,design`` (``-j 4``, 51 minutes) and S7a with
 ``decks,layout`` (``-j 6``). Neither is a sign-off run, and neither wrote
-``runs/signoff.csv``.
+``runs/signoff.csv``. At 10:46, 94 minutes in, the kernel killed S7a's
+main process at 26 GB, after its grid, power, ir and macros checks and
+with its DRC decks and layout extraction running beside it::
+
+   Out of memory: Killed process 5612 (python3) total-vm:28314528kB, anon-rss:26210504kB
+
+So the main process grows that far without the rtl check too, and drc and
+lvs again gave no verdict. R5's detailed route (4.2 GB) was killed a
+minute earlier and was started again.
 
 .. table:: Worst slack by mode and corner, setup / hold (ns)
 
@@ -157,7 +165,9 @@ path and constrained stays open.
    PASS     antenna       1 of 1
    PASS     grid          11 of 11
    PASS     power         5 of 5
-   OPEN     routing       5 of 6
+   OPEN     routing       5 of 6 (66 pad nets on TopMetal2 at their bond pads)
+   PASS     macros        15 of 15
+   FAIL     ir            2 of 3 (the stale pending row; VDD 0.64%, VSS 0.66%)
    =======  ============  ====================================================
 
 5 Worst Paths on E5

@@ -30,11 +30,11 @@ same way, at 29 to 30 GB. The orphaned decks were stopped by hand, so
 drc, lvs, routing, grid, ir, macros, clocks, sdc, constrained and
 exceptions gave no verdict, and ``runs/signoff.csv`` is not written.
 
-A whole run therefore cannot finish on this machine while the rtl check
-holds that much memory. With flip-flop names kept through synthesis
-(commit 65acce3), the rtl check of the synthesized netlist took 454 s
-instead of over 90 minutes; whether it then stays small on a final
-netlist has not been measured.
+A whole run therefore cannot finish on this machine. S7a, which left the
+rtl check out, lost its main process the same way at 26 GB
+(``runs/eco_2.rst``), so the rtl check is not the only cause. With
+flip-flop names kept through synthesis (commit 65acce3), the rtl check of
+the synthesized netlist took 454 s instead of over 90 minutes.
 
 2 Verdicts
 ==========
@@ -100,7 +100,6 @@ has not been found; equiv and gatesim pass on the same netlist.
 4 Next
 ======
 
-The layout and timing groups are judged on the ECO's database by runs
-with ``--only`` (S7, ``runs/route_4.rst``), which leave the rtl check out
-and so stay within the machine's memory. A whole run needs the rtl check
-to stay small, which the renamed flip-flops of run R5 should show.
+The layout and timing groups were judged on the ECO's database by runs
+with ``--only`` (S7, ``runs/eco_2.rst``). The decks need a run of their
+own, with nothing else in it.
