@@ -97,7 +97,7 @@ was judged by two runs with ``--only`` from a checkout of commit dd896db
 with copies of E5's views: S7b with ``timing,gatesim,equiv,structure,
 crossings,size,lock,design`` (``-j 4``, 51 minutes) and S7a with
 ``decks,layout`` (``-j 6``). Neither is a sign-off run, and neither wrote
-``runs/signoff.csv``. At 10:46, 94 minutes in, the kernel killed S7a's
+``runs/signoff.csv``. At 10:47, 95 minutes in, the kernel killed S7a's
 main process at 26 GB, after its grid, power, ir and macros checks and
 with its DRC decks and layout extraction running beside it::
 
