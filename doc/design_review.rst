@@ -67,10 +67,10 @@ C2   Realigning at the next sample edge leaves the timer up to Medium   The time
      four cycles off, so a steady framer realigns again.                and the window is four cycles either side.
 C3   A capture pulse advanced the slot counter, so the next    Medium   The slot counter is cleared in every clk cycle with     Slot counter clear in the RTL, scan chain
      unload began on group 1.                                           scan_en low.                                            simulation on the netlist
-C4   With 400 um channels, 54 to 63% of each fft_line was     High     Channels of 600 um (0.47 mm2), sized for the logic      Placement spill count, sign-off timing and
+C4   With 400 um channels, 54 to 63% of each fft_line was      High     Channels of 600 um (0.47 mm2), sized for the logic      Placement spill count, sign-off timing and
      placed above the buffer 1 row, and nets between the                after scan, trees and repair at the placer's density    electrical checks of the next run
-     halves ran round the macros (2.66 mm of wire for 0.44 mm           of 0.60.
-     between the pins).
+     halves ran round the macros (2.66 mm of wire for 0.44 mm           of 0.60, and a placement blockage over the middle
+     between the pins).                                                 band east of column 3, up to the notch.
 ==== ========================================================= ======== ======================================================= =============================================
 
 The fixes in C1 and C2 replace the burst deadline of cycle 7,080 and the
@@ -98,8 +98,8 @@ L4, L5      The reset_link, reset_core and reset_chip runs reset the chip in mid
 B1          Placement and a global route of the floorplan, with no overflow and 9.6% of the tracks used, as
             recorded in the run record First Placements of the Full Design.
 C4          A placement of the 600 um floorplan (trial P5) kept every cell of fft_line0 to fft_line2 in its
-            channel and left 27% of fft_line3 above the buffer 1 row. Timing and the electrical checks
-            wait for the next run.
+            channel and left 27% of fft_line3 above the buffer 1 row; with the blockage (trial P6) every
+            fft_line lay in its channel. Timing and the electrical checks wait for the next run.
 B4          The first synthesis exceeded the planned size with three lanes, and the planned size is restated
             from the measured count (Oboe-VTX Specification, section 2.2).
 =========== ===================================================================================================

@@ -105,7 +105,10 @@ with its DRC decks and layout extraction running beside it::
 
 So the main process grows that far without the rtl check too, and drc and
 lvs again gave no verdict. R5's detailed route (4.2 GB) was killed a
-minute earlier and was started again.
+minute earlier and was started again. S8, the decks group alone on the same views
+(``-j 6``), was stopped by hand after 21 minutes: its main process had
+grown to 8.8 GB while it compared the GDS with the database, before any
+deck had started, and R5's routing ran beside it.
 
 .. table:: Worst slack by mode and corner, setup / hold (ns)
 

@@ -67,9 +67,21 @@ meaningful, so they were not used to choose:
    P5     4.118      505               2,598
    =====  =========  ================  ================
 
+A third trial, P6 (a checkout of commit 1d95be0 with a placement
+blockage over the middle band east of column 3, from the buffer 1 row up
+to the notch, made before global placement), placed every cell of all four
+``fft_line`` units in their channels::
+
+   SPILL u_fft_line3     10604 cells: below     0  channel 10604  above     0
+
+The same blockage in the floorplan stopped the macro placer, which counts
+blockages against the cells' area (MPL-0065), so it is made by a hook
+ahead of global placement.
+
 3 Decision
 ==========
 
 The channels are 600 um from commit 65acce3 (review finding C4,
-specification section 9.2), on the strength of the cell counts above. The
-routed result of run R5 decides whether the long nets are gone.
+specification section 9.2), on the strength of the cell counts above, and
+the east band blockage follows P6. Run R5 has the channels without the
+blockage; the routed results decide whether the long nets are gone.
