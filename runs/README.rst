@@ -73,4 +73,5 @@ and its hold figure is the ECO's own at the fast corner. S7 is two runs
 with ``--only`` on E5's views (timing and netlist groups; layout and deck
 groups), with hold the worst over every mode and corner. C9 is the tree stage
 alone on R5's scan database in a scratch folder, a trial of the group gate
-drivers.
+drivers. Runs R5 (commit 771c11b) and R6 (commit f0c71c3, four threads)
+were under way when this table was last written, and are not in it.
