@@ -117,19 +117,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ============================================================ scan inputs
 
-# link_data[7:0] also reach the scan inputs of the chain heads, which
-# scan_en held low deselects. The scan input's setup check has no scan-enable
-# condition, so the link word would otherwise be timed into those flops,
-# which never take it in this mode. scripts/check_scan.py proves on the final
-# database that every chained flop takes SCE from the scan_en pad. The
-# exception runs through the link pads' core pins rather than from the link
-# pins, which keep their input timing. A bound instead would have to be at
-# most one core period, which the test-mode delay cells on these paths
-# exceed (up to 17.6 ns from the link pin at the slow corner), and a bound
-# from the core pins makes them startpoints and drops the link pins' own
-# input timing.
-set scan_inputs [get_pins -quiet -hierarchical */SCD]
-if {[llength $scan_inputs]} {
-    # Scan inputs of the chain heads, deselected by scan_en in this mode
-    set_false_path -through [get_pins {u_pad_link_data_*/p2c}] -to $scan_inputs
-}
+# link_data[7:0] also reach the scan inputs of the chain heads, each through
+# an AND gate with test_mode that scan stitching adds (flow/scan_stitch.tcl).
+# With test_mode held low above, those inputs are constants in this mode, so
+# no path runs from the link pads into them and no exception is needed.
+# scripts/check_scan.py checks the gate on every chain.

@@ -616,9 +616,25 @@ proc output_net {inst pin} {
 
 set mux_master [$db findMaster sg13g2_mux2_1]
 set tie_master [$db findMaster sg13g2_tielo]
+set and_master [$db findMaster sg13g2_and2_1]
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set previous $scan_in_net($chain)
+  # The link word reaches the chain head only in test mode. With test_mode
+  # low the head's scan input is a constant, so the functional mode has no
+  # path from the link pads into it; its setup check has no scan-enable
+  # condition, and sign-off's constrained check takes neither scan_en nor a
+  # false path as a reason to leave such a path unbounded.
+  set head $flop_inst([lindex $chain_flops($chain) 0])
+  set gate [odb::dbInst_create $block $and_master "u_scan_in_gate$chain"]
+  lassign [$head getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block "scan_in_gate$chain"]
+  connect_pin $gate A $scan_in_net($chain)
+  connect_pin $gate B $test_mode_net
+  connect_pin $gate X $gate_net
+
+  set previous $gate_net
   foreach name $chain_flops($chain) {
     connect_pin $flop_inst($name) SCE $scan_en_net
     connect_pin $flop_inst($name) SCD $previous

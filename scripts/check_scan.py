@@ -384,6 +384,23 @@ def main():
         if net is None:
             fail(f"chain {chain}: no pad for {scan_in_port(chain)}")
             continue
+        # The scan input reaches the chain head through an AND gate with
+        # test_mode, so that the functional mode has no link path into it
+        gates = []
+        for iterm, _ in design.loads(net):
+            inst = iterm.getInst()
+            if not inst.getMaster().getName().startswith("sg13g2_and2"):
+                continue
+            other = "B" if iterm.getMTerm().getName() == "A" else "A"
+            enable = design.source(inst.findITerm(other).getNet())
+            if enable is not None and design.is_pad(enable.getInst(), "test_mode"):
+                gates.append(inst)
+        if len(gates) != 1:
+            fail(f"chain {chain}: {scan_in_port(chain)} feeds {len(gates)} gates enabled "
+                 f"by test_mode, 1 planned")
+            continue
+        gate = gates[0]
+        net = gate.findITerm("X").getNet()
         members = []
         inverted = False
         ended = False
