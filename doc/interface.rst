@@ -549,4 +549,6 @@ pattern holds ``scan_en`` high for a multiple of four pulses. In capture
 (``scan_en`` = 0) every ``clk`` pulse reaches all groups. The memories are
 disabled in test mode, and the reset synchronizers are bypassed, so ``rst_n``
 acts on the flip-flops directly. The link capture registers keep their value
-in test mode, so the link pins reach no register in capture.
+in test mode, so the link pins reach no register in capture. Each scan input
+reaches its chain through an AND gate with ``test_mode``, so in functional
+mode the link pins drive no scan input.

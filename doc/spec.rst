@@ -358,7 +358,10 @@ between groups to finish the balance, because the groups are identical in
 functional mode. There are eight chains, two per group, of equal length within
 2%. Chain c belongs to group c/2, and falling-edge flip-flops are placed at the
 head of their chain. The pin map is given in the Oboe-VTX Interface
-Specification, section 10.
+Specification, section 10. Each chain's scan input passes an AND gate with
+test_mode ahead of the head flip-flop. The scan input's setup check has no
+scan-enable condition either, so without the gate the link word would be
+timed into the chain heads in functional mode.
 
 In shift the timer sees 10 ns from group g to group g+1, because the scan
 flip-flop's D setup check has no scan-enable condition. The shift constraints
