@@ -227,13 +227,38 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 .PHONY: eco
 eco: $(STAMPS)/eco.done
 
+# ---------------------------------------------------------------- hold touch-up
+# The ECO's two passes again, hold only, on the ECO's routed database
+include flow/touch.mk
+
+$(eval $(call stage_hash,touch,$(FLOW_SDC) flow/config.mk $(TOUCH_FILES),eco,$(TOUCH_OUTPUT)))
+
+$(STAMPS)/touch.done: $(STAMPS)/touch.hash
+	rm -f $(RESULTS)/5_5_touch*
+	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(ECO_OUTPUT) ECO_PASS=place CORNERS=slow ECO_OUTPUT=$(TOUCH_SLOW) \
+	  ECO_REPORT=$(REPORTS)/5_5_touch_slow.rpt ECO_CAP_SCALE=$(ECO_SLOW_CAP_SCALE) ECO_LONG_SLEW=0 \
+	  ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_HOLD_MARGIN=$(TOUCH_HOLD_MARGIN) \
+	  ECO_HOLD_SETUP_MARGIN=$(ECO_SLOW_HOLD_SETUP) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/5_5_touch_slow.log
+	test -s $(TOUCH_SLOW)
+	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(TOUCH_SLOW) ECO_PASS=route CORNERS=fast ECO_OUTPUT=$(TOUCH_OUTPUT) \
+	  ECO_REPORT=$(REPORTS)/5_5_touch.rpt ECO_CAP_SCALE=$(ECO_FAST_CAP_SCALE) \
+	  ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_HOLD_MARGIN=$(TOUCH_HOLD_MARGIN) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/5_5_touch.log
+	test -s $(TOUCH_OUTPUT)
+	cp $< $@
+
+.PHONY: touch
+touch: $(STAMPS)/touch.done
+
 # ---------------------------------------------------------------- final
-# The stock fill step would copy 5_route.odb, so the ECO's database takes
-# its place. USE_FILL stays off, since filler cells are placed before routing.
-$(eval $(call stage_hash,final,flow/config.mk flow/route.mk flow/picture_routed.py,eco,$(RESULTS)/6_final.odb))
+# The stock fill step would copy 5_route.odb, so the touched-up database
+# takes its place. USE_FILL stays off, since filler cells are placed before
+# routing.
+$(eval $(call stage_hash,final,flow/config.mk flow/route.mk flow/picture_routed.py,touch,$(RESULTS)/6_final.odb))
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
-	cp $(ECO_OUTPUT) $(RESULTS)/6_1_fill.odb
+	cp $(TOUCH_OUTPUT) $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd image=$(WORK)/oboe_vtx_routed.png \
 	  -rd lefs=$(call ORFS_VAR,TECH_LEF SC_LEF ADDITIONAL_LEFS) \
