@@ -14,6 +14,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 # database in the ECO stage, one corner at a time.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Global route clears its overflow in rip-up rounds. In run R7 the 30 stock
+# rounds took it from 4,403 overflowed edges, round the twiddle macro and
+# the coefficient stack, down to 2, so it gets 50.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+
 # Decap cells break Metal1 spacing (M1.b), so the rows get plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
