@@ -15,7 +15,22 @@ rename write_verilog flow_write_verilog
 # canonical RTLIL, which leaves the passes of this run as they were.
 set memory_width [dict create]
 
+# ---------------------------------------------------------------- pick registers
+# line_pick[1..3] in the precoder hold the same bits as coef_pick and
+# point_pick, and opt_merge folds them into those flip-flops. Sign-off's rtl
+# check then finds no partner for line_pick[1..3] and reports s0_slot[2..29],
+# which read them, as different from the RTL. The three vectors are kept as
+# written, at a cost of 13 flip-flops.
+set picks_kept 0
+
 proc synth {args} {
+  if {!$::picks_kept} {
+    select -set picks {precoder$*/w:line_pick} {precoder$*/w:coef_pick} {precoder$*/w:point_pick} \
+      %u %u {%ci1:+[Q]} {t:*} %i
+    select -assert-min 3 @picks
+    setattr -set keep 1 @picks
+    set ::picks_kept 1
+  }
   flow_synth {*}$args
   foreach cell [split [string trim [tee -q -s result.string select -list t:\$mem_v2]] "\n"] {
     regexp {^([^/]*)/(.*)$} $cell -> module instance
