@@ -85,8 +85,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 floorplan: $(STAMPS)/floorplan.done
 
 # ---------------------------------------------------------------- placement
-$(eval $(call stage_hash,global_place,$(FLOW_SDC) flow/config.mk flow/place.mk flow/place.tcl \
-  flow/place_blockage.tcl,floorplan,$(RESULTS)/3_3_place_gp.odb))
+$(eval $(call stage_hash,global_place,$(FLOW_SDC) flow/config.mk flow/place.mk flow/place.tcl,floorplan,$(RESULTS)/3_3_place_gp.odb))
 
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -69,8 +69,8 @@ C3   A capture pulse advanced the slot counter, so the next    Medium   The slot
      unload began on group 1.                                           scan_en low.                                            simulation on the netlist
 C4   With 400 um channels, 54 to 63% of each fft_line was      High     Channels of 600 um (0.47 mm2), sized for the logic      Placement spill count, sign-off timing and
      placed above the buffer 1 row, and nets between the                after scan, trees and repair at the placer's density    electrical checks of the next run
-     halves ran round the macros (2.66 mm of wire for 0.44 mm           of 0.60, and a placement blockage over the middle
-     between the pins).                                                 band east of column 3, up to the notch.
+     halves ran round the macros (2.66 mm of wire for 0.44 mm           of 0.60.
+     between the pins).
 ==== ========================================================= ======== ======================================================= =============================================
 
 The fixes in C1 and C2 replace the burst deadline of cycle 7,080 and the
@@ -98,8 +98,11 @@ L4, L5      The reset_link, reset_core and reset_chip runs reset the chip in mid
 B1          Placement and a global route of the floorplan, with no overflow and 9.6% of the tracks used, as
             recorded in the run record First Placements of the Full Design.
 C4          A placement of the 600 um floorplan (trial P5) kept every cell of fft_line0 to fft_line2 in its
-            channel and left 27% of fft_line3 above the buffer 1 row; with the blockage (trial P6) every
-            fft_line lay in its channel. Timing and the electrical checks wait for the next run.
+            channel and left 27% of fft_line3 above the buffer 1 row. A placement blockage over the middle
+            band east of column 3 put every fft_line in its channel (trial P6), but in run R7 it crowded
+            the middle band, global route detoured clock nets round the buffer 1 row and group 2's
+            latency reached 15.5 ns, so it was removed. Timing and the electrical checks wait for the
+            next run.
 B4          The first synthesis exceeded the planned size with three lanes, and the planned size is restated
             from the measured count (Oboe-VTX Specification, section 2.2).
 =========== ===================================================================================================

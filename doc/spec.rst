@@ -530,9 +530,7 @@ A column stacks 336.46 + 600 + 336.46 = 1,273 um. Its channel is
 trees and repair bring that to about 0.24 mm2, which the placer spreads at a
 density of 0.60 over 0.40 mm2. In a 400 um channel (0.314 mm2) more than half
 of each ``fft_line`` was placed above the buffer 1 row, and its nets to the
-other half ran round the macros. The middle band east of column 3, up to
-the notch, is a placement blockage, since with it open the placer still
-spread a quarter of ``fft_line3`` above its row. The 70 um gaps carry the north-south wires, because
+other half ran round the macros. The 70 um gaps carry the north-south wires, because
 Metal5 over the macros runs east-west only.
 
 The coefficient stack is 2 x 784.48 + 70 = 1,639 um wide and

@@ -15,6 +15,5 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # chains are stitched: those pins start and end no path.
 export GPL_TIMING_DRIVEN = 1
 
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_blockage.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place.tcl
