@@ -52,7 +52,10 @@ log(f"seal ring {seal_box.width() * dbu:.1f} x {seal_box.height() * dbu:.1f} um,
 
 # ============================================================ fill areas
 # Fill stays inside the seal ring, off every pad, and for the device
-# layers off every cell.
+# layers off every cell. The DEF reader makes every via a cell of its own,
+# but a via holds only metal and cuts, which the layer's own keep-out
+# covers. Counted as cells, the vias of the power grid and of the routes
+# kept Activ fill 1.2 um and Metal1 fill 0.45 um off each of them.
 seal_offset = float(globals().get("seal_offset", 70.0))
 frame = pya.Region(die.enlarged(-um(seal_offset + 5.0), -um(seal_offset + 5.0)))
 
@@ -63,7 +66,7 @@ pad_boxes = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     box = instance.bbox()
-    if instance.cell_index == variant:
+    if instance.cell_index == variant or name.startswith("VIA_"):
         continue
     if name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
         pad_boxes.insert(box)
@@ -140,28 +143,42 @@ def fill(label, keep_script, inputs, passes):
 # Squares of 4 um on a 5.5 um pitch, then 1 um on a 1.9 um pitch, at least
 # 0.45 um from any metal of the same layer (MFil.c asks 0.42). The large
 # squares alone give 53%, under the 60% ceiling. Metal1 to Metal4 stay off
-# the SRAMs, which block them. Metal1 and Metal2 came out at 33% and 30%
-# with these two sizes, so they also get 0.6 um squares on a 1.1 um pitch.
-# Standard cells hold metal on Metal1 only: Metal1 fill stays off every
-# logic cell and fills over the row fill cells between their rails, and the
-# other layers need not look inside the cells.
+# the SRAMs, which block them. Standard cells hold metal on Metal1 only:
+# Metal1 fill stays off every logic cell and fills over the row fill cells
+# between their rails, and the other layers need not look inside the cells.
 standard = ["sg13g2_*"]
-for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
+for name, number in [("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
     skip = standard + (["RM_IHPSG13_*"] if name != "Metal5" else [])
+    inputs = {"drawn": wiring(number, 0, skip), "pins": wiring(number, 2, skip),
+              "nofill": wiring(number, 23, skip), "pads": pad_boxes, "macros": macro_boxes}
+    keep = "(drawn + pins).sized(450) + nofill + pads"
+    if name != "Metal5":
+        keep += " + macros.sized(1000)"
+    fill(name, keep, inputs,
+         [make_fill_cell(f"fill_{name}_4", number, 4.0, 4.0, 5.5, 5.5),
+          make_fill_cell(f"fill_{name}_1", number, 1.0, 1.0, 1.9, 1.9)])
+
+# Metal1 and Metal2 stayed at 34% and 31%, under the 35% floor (M1.j, Mn.j),
+# and at 25% in the windows between the SRAM rows (MFil.h). Their squares
+# sit only 0.22 um inside their cell, so the region kept clear is sized by
+# 0.45 - 0.22 um and every square still ends 0.45 um from metal, pads and
+# logic cells. Squares are 4 um on a 5 um pitch (64%, under the 75% window
+# ceiling of MFil.k), then 1 um on a 1.44 um pitch (48%), which fits in a
+# gap of 1.44 um between routes instead of 1.9 um. No square is under the
+# 1 um minimum filler width of MFil.a1, and none is closer than 0.44 um to
+# another (MFil.b asks 0.42).
+for name, number in [("Metal1", 8), ("Metal2", 10)]:
+    skip = standard + ["RM_IHPSG13_*"]
     rows = ["sg13g2_fill_*"] if name == "Metal1" else []
     inputs = {"drawn": wiring(number, 0, skip, rows), "pins": wiring(number, 2, skip, rows),
               "nofill": wiring(number, 23, skip), "pads": pad_boxes, "macros": macro_boxes,
               "logic": logic_boxes}
-    keep = "(drawn + pins).sized(450) + nofill + pads"
-    if name != "Metal5":
-        keep += " + macros.sized(1000)"
+    keep = "(drawn + pins).sized(230) + nofill.sized(230) + pads.sized(230) + macros.sized(780)"
     if name == "Metal1":
-        keep += " + logic.sized(450)"
-    passes = [make_fill_cell(f"fill_{name}_4", number, 4.0, 4.0, 5.5, 5.5),
-              make_fill_cell(f"fill_{name}_1", number, 1.0, 1.0, 1.9, 1.9)]
-    if name in ("Metal1", "Metal2"):
-        passes.append(make_fill_cell(f"fill_{name}_06", number, 0.6, 0.6, 1.1, 1.1))
-    fill(name, keep, inputs, passes)
+        keep += " + logic.sized(230)"
+    fill(name, keep, inputs,
+         [make_fill_cell(f"fill_{name}_4", number, 4.0, 4.0, 5.0, 5.0),
+          make_fill_cell(f"fill_{name}_1", number, 1.0, 1.0, 1.44, 1.44)])
 
 # ============================================================ top metal
 # Squares of 8 um on an 11 um pitch, 3.5 um from the grid (TMnFil.c asks 3)
@@ -174,20 +191,22 @@ for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
 # ============================================================ active and poly
 # Device layers stay 1.2 um off every cell, which covers the spacing to
 # Activ, GatPoly, Cont, NWell and TRANS inside the cells (AFil.c to e,
-# GFil.d and e). As in the kit's own filler, each Activ square of 3.4 um
-# carries a GatPoly bar of 5 x 1.4 um across it, 0.8 um past either edge
-# (GFil.j asks 0.18), on a 5.8 x 4.2 um pitch: 47% Activ and 29% GatPoly
-# where nothing else is. Squares alone on a 5 um pitch left the chip at
-# 33.6% Activ and 12.5% GatPoly, under the 35% and 15% floors. What the
-# pairs leave gets Activ squares of 1.6 um on a 2.4 um pitch.
+# GFil.d and e). As in the kit's own filler, each Activ square carries a
+# GatPoly bar of 5 x 1.4 um across it on a 5.8 x 4.2 um pitch. The Activ
+# square of 3.4 um (47%) left the chip at 34.2% Activ, under the 35% floor
+# of AFil.g, so it is now 4.2 x 3.2 um (55%, under the 65% window ceiling
+# of AFil.g3). The bar still ends 0.4 um past it (GFil.j asks 0.18) and
+# gives 29% GatPoly. Activ squares keep 1 um between them, the larger of
+# the AFil.b values in the kit. What the pairs leave gets Activ squares of
+# 2 um on a 3 um pitch.
 pair = layout.create_cell("fill_ActivGatPoly")
-pair.shapes(layer(1, 22)).insert(pya.Box(um(1.2), um(0.4), um(4.6), um(3.8)))
+pair.shapes(layer(1, 22)).insert(pya.Box(um(0.8), um(0.5), um(5.0), um(3.7)))
 pair.shapes(layer(5, 22)).insert(pya.Box(um(0.4), um(1.4), um(5.4), um(2.8)))
 fill("Activ and GatPoly", "cells.sized(1200) + nofill + nopoly + pads",
      {"cells": cell_boxes, "nofill": wiring(1, 23, standard), "nopoly": wiring(5, 23, standard),
       "pads": pad_boxes},
      [(pair, pya.Box(0, 0, um(5.8), um(4.2))),
-      make_fill_cell("fill_Activ_16", 1, 1.6, 1.6, 2.4, 2.4)])
+      make_fill_cell("fill_Activ_2", 1, 2.0, 2.0, 3.0, 3.0)])
 
 layout.write(output)  # noqa: F821
 log(f"wrote {output}")  # noqa: F821
