@@ -227,14 +227,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 eco: $(STAMPS)/eco.done
 
 # ---------------------------------------------------------------- hold touch-up
-# The ECO's two passes again, hold only, on the ECO's routed database
+# Scan inputs moved off the clock generator nets, then the ECO's two
+# passes again, hold only, on the ECO's routed database
 include flow/touch.mk
 
 $(eval $(call stage_hash,touch,$(FLOW_SDC) flow/config.mk $(TOUCH_FILES),eco,$(TOUCH_OUTPUT)))
 
 $(STAMPS)/touch.done: $(STAMPS)/touch.hash
-	rm -f $(RESULTS)/5_5_touch*
-	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(ECO_OUTPUT) ECO_PASS=place CORNERS=slow ECO_OUTPUT=$(TOUCH_SLOW) \
+	rm -f $(RESULTS)/5_5_touch* $(TOUCH_SPLIT)
+	$(FLOW_ENV) SPLIT_INPUT=$(ECO_OUTPUT) SPLIT_OUTPUT=$(TOUCH_SPLIT) SPLIT_SDC=$(abspath $(FLOW_SDC)) \
+	  $(OPENROAD) flow/scan_split.tcl | tee $(LOGS)/5_5_scan_split.log
+	test -s $(TOUCH_SPLIT)
+	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(TOUCH_SPLIT) ECO_PASS=place CORNERS=slow ECO_OUTPUT=$(TOUCH_SLOW) \
 	  ECO_REPORT=$(REPORTS)/5_5_touch_slow.rpt ECO_CAP_SCALE=$(ECO_SLOW_CAP_SCALE) ECO_LONG_SLEW=0 \
 	  ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_HOLD_MARGIN=$(TOUCH_HOLD_MARGIN) \
 	  ECO_HOLD_SETUP_MARGIN=$(ECO_SLOW_HOLD_SETUP) \

@@ -10,7 +10,8 @@
 # few nets that it changes.
 TOUCH_OUTPUT       = $(RESULTS)/5_5_touch.odb
 TOUCH_SLOW         = $(RESULTS)/5_5_touch_slow.odb
-TOUCH_FILES        = flow/touch.mk $(ECO_FILES)
+TOUCH_SPLIT        = $(RESULTS)/5_5_split.odb
+TOUCH_FILES        = flow/touch.mk flow/scan_split.tcl $(ECO_FILES)
 
 # A larger margin than the ECO's, since this routing can move the clocks
 # again, though far less, with only the touched nets rerouted

@@ -1,0 +1,104 @@
+# ---------------------------------------------------------------------------
+# scan_split.tcl  scan links off the clock generator nets
+# ---------------------------------------------------------------------------
+
+# A register that generates a clock (the sample clock divider, the
+# forwarded clock) is also a scan flop, and its scan output joins the clock
+# net. In run R9 the chain took sample_fall's output 1.1 mm to the next
+# flop: 2.84 mm of wire and 447 fF on the sample clock's source, 1.82 ns of
+# delay, and -1.30 ns of setup at the out_data pins against the forwarded
+# clock. Each scan input on a clock net gets a buffer beside the net's
+# driver, so the clock net ends at the driver's own cell.
+
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(SPLIT_INPUT)
+read_sdc $::env(SPLIT_SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set split_cell sg13g2_buf_2
+
+# ---------------------------------------------------------------- scan loads on clock sources
+# The divider and forwarding flops feed the cells on which the generated
+# clocks are defined
+set splits {}
+set seen [dict create]
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    # Forwarded clocks are defined on ports, which have no cell
+    set pin [sta::sta_to_db_pin $source]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set cell [$pin getInst]
+    foreach input [$cell getITerms] {
+      set net [$input getNet]
+      if {![$input isInputSignal] || $net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver ne "" && [llength $loads]} {
+        lappend splits [list $net $driver $loads]
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------- buffers
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set count 0
+foreach split $splits {
+  lassign $split net driver loads
+  set held [list [$net isDoNotTouch] [[$driver getInst] isDoNotTouch]]
+  $net setDoNotTouch 0
+  [$driver getInst] setDoNotTouch 0
+  lassign [[$driver getInst] getLocation] x y
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [get_pins "[[$iterm getInst] getName]/SCD"]
+  }
+  set buffer [insert_buffer -load_pins $pins -buffer_cell $split_cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_split_$count -net_name scan_split_net_$count]
+  utl::info FLW 380 [format "%s: %d scan inputs moved to a %s" [$net getName] [llength $loads] $split_cell]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setDoNotTouch [lindex $held 0]
+  [$driver getInst] setDoNotTouch [lindex $held 1]
+  incr count
+}
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose]
+if {[string is integer -strict $violations] && $violations > 0} {
+  utl::error FLW 381 "$violations placement violations after the scan splits."
+}
+
+utl::info FLW 382 "$count clock nets freed of scan inputs"
+write_db $::env(SPLIT_OUTPUT)
