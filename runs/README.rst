@@ -48,6 +48,11 @@ P5    07b96c6   placement  \-        \-        \-         \-        \-     \-   
 E5    c6af28e   eco        \-        \-        -0.048     \-        0      1.650       eco_2.rst
 S7    dd896db   signoff    0.632     0         -0.248     \-        \-     \-          eco_2.rst
 C9    ad54377   cts        \-        \-        \-         \-        \-     1.606       eco_2.rst
+R7    dce5de9   grt        \-        \-        \-         0         \-     1.618       route_5.rst
+C10   066b871   cts        \-        \-        \-         \-        \-     1.608       route_5.rst
+G5    066b871   grt        \-        \-        \-         0         \-     1.608       route_5.rst
+E6    066b871   eco        \-        \-        -0.016     \-        0      1.638       route_5.rst
+S9a   2fb09e1   signoff    -1.300    -20.94    -0.003     \-        \-     \-          route_5.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -74,4 +79,11 @@ with ``--only`` on E5's views (timing and netlist groups; layout and deck
 groups), with hold the worst over every mode and corner. C9 is the tree stage
 alone on R5's scan database in a scratch folder, a trial of the group gate
 drivers. Runs R5 (commit 771c11b) and R6 (commit f0c71c3, four threads)
-were under way when this table was last written, and are not in it.
+were lost with the machine before they finished, and R8 (commit 16e691b,
+four threads) was stopped in its global route, since it carried the same
+blockage as R7. R7 stopped before detailed routing; its overflow is that
+of its second global route, with 50 rip-up rounds. E6 is R9's ECO stage,
+and its hold figure is the ECO's own at the fast corner under the flow
+constraints. S9a is sign-off's timing and netlist groups on E6, with
+setup the func output setup at the slow corner (TNS over the out_data
+pins) and hold the worst over every mode and corner.
