@@ -192,7 +192,14 @@ stage. It is not a sign-off run and wrote no ``runs/signoff.csv``.
    OPEN     electrical    10 of 28
    OPEN     slack         52 of 57
    PASS     corners       15 of 15
+   PASS     constrained   26 of 26
+   PASS     exceptions    3 of 3
+   OPEN     clocks        27 of 30
+   PASS     sdc           34 of 34
    =======  ============  ====================================================
+
+S9a ended ``SIGNOFF PARTIAL`` after 48 minutes: 13 passed; open: slack,
+clocks, electrical.
 
 The rtl check passes for the first time. The netlist keeps the precoder's
 pick registers (commit 16e691b), and the check pairs every register. Its
@@ -233,6 +240,13 @@ network. Commit c537e6b puts a buffer beside each flop that feeds a
 generated clock's cell, ahead of its scan load, as the first step of the
 touch stage (4 nets in R9: ``sample_fall``, ``sample_rise``,
 ``forward_fall``, ``forward_rise``).
+
+Clocks: 13 register clock pins over 150 ps of slew at the typical corner
+(E5: 14), worst ``u_fft_line3.coef_diff[9]/CLK`` at 591.69 ps. Its leaf
+net, ``clknet_6_55__leaf`` of group 3, has a ``buf_16`` at (2,898, 1,741) um
+above line 3's buffer 1 row and seven registers down to y = 1,238 um below
+it, so its 2,326 um of wire run round the macro. The tree builder's
+clusters do not see the macro rows, and the other 12 pins were not traced.
 
 Electrical: 22 pins over the slew limit and 7 over 300 fF at the slow
 corner (E5: 245 and 114). The worst slew is at the twiddle macro's
