@@ -256,6 +256,45 @@ corner (E5: 245 and 114). The worst slew is at the twiddle macro's
 7 Touch-up and GDS
 ==================
 
-The touch stage with the scan splits of commit c537e6b was started on E6
-at 17:33, with the final and GDS stages after it. Its results and the
-layout groups of sign-off are not in this record yet.
+The touch stage of commit c537e6b was started on E6 at 17:33. Its first
+step moved the scan inputs of four generator flops (``sample_fall``,
+``sample_rise``, ``forward_fall``, ``forward_rise``) to new buffers. Its
+slow pass then read, under the flow constraints::
+
+   [INFO FLW-0304] before    slow  setup WNS   -0.107 TNS    -0.709  hold WNS   -0.003 TNS    -0.003 ns
+
+against -1.449 and -0.791 ns on E6 without the splits, since the
+test-multiplexer paths of section 5 also started at ``sample_fall``. Its
+route pass stopped::
+
+   [WARNING ODB-0232] Net scan_split_net_041175 is not routed.
+   [ERROR FLW-0314] Some nets are not routed.
+
+Each pass routes only the nets that change in its own session, so the
+four nets that the split session made were never routed. The split step
+now routes them itself (incremental global route, detailed route, fill
+cells) before it writes its database.
+
+The touch run of commit 0492fa9 (without the splits), which was meant to
+be stopped at 17:33 for the one above, ran on: the command that stopped
+it matched the worktree's path, which the router's own command line
+lacks. Its route pass finished at 17:34 and wrote ``5_5_touch.odb`` and
+its report, which the second run did not overwrite before it failed:
+
+.. table:: Touch stage of commit 0492fa9 on E6, fast corner, flow constraints (ns)
+
+   ===========  =========  =========  ========  =========
+   Stage        Setup WNS  Setup TNS  Hold WNS  Hold TNS
+   ===========  =========  =========  ========  =========
+   before       +2.328     0          -0.002    -0.002
+   estimate     +2.328     0          +0.081    0
+   after        +2.324     0          +0.074    0
+   ===========  =========  =========  ========  =========
+
+It added 126 cells (122 delay cells, 4 diodes), left 0 router violations
+and 0 antenna nets, redrew 5 clock wires and moved no clock pin by more
+than 0.006 ns. Hold cells are 2.11% of the cell area. That database is
+the output of commit 0492fa9's touch stage. Its stamp was set by hand to
+that commit's hash, and the final and GDS stages of commit 0492fa9 were
+run from it at 18:25. This is R9's final database, without the scan
+splits.
