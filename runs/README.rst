@@ -53,6 +53,8 @@ C10   066b871   cts        \-        \-        \-         \-        \-     1.608
 G5    066b871   grt        \-        \-        \-         0         \-     1.608       route_5.rst
 E6    066b871   eco        \-        \-        -0.016     \-        0      1.638       route_5.rst
 S9a   2fb09e1   signoff    -1.300    -20.94    -0.003     \-        \-     \-          route_5.rst
+R9    0492fa9   gds        \-        \-        \-         \-        0      1.641       route_5.rst
+S9c   2fb09e1   signoff    -1.314    -21.37    0.074      \-        \-     \-          route_5.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -86,4 +88,6 @@ of its second global route, with 50 rip-up rounds. E6 is R9's ECO stage,
 and its hold figure is the ECO's own at the fast corner under the flow
 constraints. S9a is sign-off's timing and netlist groups on E6, with
 setup the func output setup at the slow corner (TNS over the out_data
-pins) and hold the worst over every mode and corner.
+pins) and hold the worst over every mode and corner. R9's final database
+is the touch stage of commit 0492fa9 on E6 (``runs/route_5.rst``, section
+7), and S9c is sign-off's timing group on it, with figures as for S9a.

@@ -298,3 +298,64 @@ the output of commit 0492fa9's touch stage. Its stamp was set by hand to
 that commit's hash, and the final and GDS stages of commit 0492fa9 were
 run from it at 18:25. This is R9's final database, without the scan
 splits.
+
+8 Sign-off Timing on R9
+=======================
+
+S9c ran ``signoff run signoff/oboe_vtx.toml --only timing -j 4`` on a copy
+of the touch stage's database (``5_5_touch.odb``, from which the final
+stage copies R9's final database), from the checkout of commit 2fb09e1,
+from 18:26 for 35 minutes. It is not a sign-off run and wrote no
+``runs/signoff.csv``.
+
+.. table:: Worst slack of R9 by mode and corner, setup / hold (ns)
+
+   =========  ================  ================  ================
+   Mode       slow              typical           fast
+   =========  ================  ================  ================
+   func       -1.314 / +0.082   +1.021 / +0.095   +2.324 / +0.074
+   shift      +2.609 / +0.088   +3.467 / +0.095   +3.906 / +0.078
+   capture    +2.609 / +0.088   +3.467 / +0.095   +3.906 / +0.074
+   =========  ================  ================  ================
+
+Hold is met in every mode and corner, for the first time. The only slack
+miss is the func output setup at the out_data pins (-1.314 ns, 28 of 29
+pins), the divider flop's scan link of section 6, which this database
+still has. Without the output paths, func setup at the slow corner is
++0.148 ns (a recovery check). The worst hold path (func, fast corner)::
+
+                       0.0591    0.0210    1.6809 ^ u_core.u_out_stream.s5_high[18]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+        4   29.1099    0.0840    0.1829    1.8638 ^ u_core.u_out_stream.s5_high[18]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                       0.0253    0.0001    2.0501 v u_core.u_out_stream.s6_scaled[15]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                           2.0501   data arrival time
+                       0.0187    0.0036    2.0736 ^ u_core.u_out_stream.s6_scaled[15]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.0966    1.9760   library hold time
+                                            0.0741   slack (MET)
+
+Electrical is as on E6: 22 slew and 7 capacitance misses at the slow
+corner. The clocks, sdc, constrained and exceptions items had not
+reported when this record was written.
+
+9 Own Checks on R9's Final Database
+===================================
+
+.. table:: Own checks on R9's final database (make targets of commit 0492fa9)
+
+   =================  ======  ==================================================
+   Check              Result  Figures
+   =================  ======  ==================================================
+   check_scan         PASS    8 chains of 1,393 to 1,394 flops through their gates
+   check_floorplan    PASS    54.92% over the L at global placement
+   check_hold         PASS    hold buffers 2.11% of the cell area
+   check_clocks       FAIL    shift skew 0.501 / 0.442 / 0.488 / 0.468 ns (pass);
+                              SRAM lead 0.716 to 1.807 ns (20 findings);
+                              link_clk insertion 1.521 ns (limit 1.5 ns)
+   chain_sim          PASS    22,710 bits, no mismatch, on the final netlist
+   =================  ======  ==================================================
+
+The GDS stage wrote ``6_final.gds`` with the new fill in 230 s. A global
+density count of our own on it (a KLayout script over the die's 16.689 mm2,
+drawn and fill shapes merged) read Activ 35.34%, GatPoly 16.19% and Metal1
+36.92%, against the kit's floors of 35%, 15% and 35% (R3: 34.17% Activ,
+34.28% Metal1). These are estimates, not the kit's deck, and no window was
+counted. The decks have not run on it.
