@@ -351,6 +351,8 @@ reported when this record was written.
                               SRAM lead 0.716 to 1.807 ns (20 findings);
                               link_clk insertion 1.521 ns (limit 1.5 ns)
    chain_sim          PASS    22,710 bits, no mismatch, on the final netlist
+   check_shift_ir     PASS    VDD 0.421%, VSS 0.449% (0.526% and 0.561% at 1.25 x)
+   x_check            PASS    no X or Z on the control outputs in 400 cycles
    =================  ======  ==================================================
 
 The GDS stage wrote ``6_final.gds`` with the new fill in 230 s. A global
