@@ -16,6 +16,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(SPLIT_INPUT)
 read_sdc $::env(SPLIT_SDC)
 
+source [file dirname [info script]]/route_layers.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set split_cell sg13g2_buf_2
@@ -59,7 +61,11 @@ foreach clock [all_clocks] {
 }
 
 # ---------------------------------------------------------------- buffers
+# The new nets are routed here. The touch passes route only the nets that
+# change in their own sessions, and in R9 they left the four new nets
+# without wires (FLW-0314).
 remove_fillers
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -101,4 +107,17 @@ if {[string is integer -strict $violations] && $violations > 0} {
 }
 
 utl::info FLW 382 "$count clock nets freed of scan inputs"
+
+# ---------------------------------------------------------------- routing
+global_route -end_incremental
+detailed_route -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 383 "The router left $violations violations after the scan splits."
+}
+if {![design_is_routed -verbose]} {
+  utl::error FLW 384 "Some nets are not routed after the scan splits."
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
 write_db $::env(SPLIT_OUTPUT)
