@@ -273,7 +273,10 @@ route pass stopped::
 Each pass routes only the nets that change in its own session, so the
 four nets that the split session made were never routed. The split step
 now routes them itself (incremental global route, detailed route, fill
-cells) before it writes its database.
+cells) before it writes its database. On a copy of E6, on three threads,
+that step took 43 minutes (21 in the detailed router) and left 0 router
+violations and no unrouted net. The touch passes and the final stages have
+not run after it.
 
 The touch run of commit 0492fa9 (without the splits), which was meant to
 be stopped at 17:33 for the one above, ran on: the command that stopped
