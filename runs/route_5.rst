@@ -336,8 +336,9 @@ still has. Without the output paths, func setup at the slow corner is
                                             0.0741   slack (MET)
 
 Electrical is as on E6: 22 slew and 7 capacitance misses at the slow
-corner. The clocks, sdc, constrained and exceptions items had not
-reported when this record was written.
+corner. constrained, exceptions and sdc pass, and clocks is open on the
+same clock slew as in S9a. S9c ended ``SIGNOFF PARTIAL`` after 47
+minutes: 5 passed; open: slack, clocks, electrical.
 
 9 Own Checks on R9's Final Database
 ===================================
@@ -360,7 +361,9 @@ reported when this record was written.
 
 The GDS stage wrote ``6_final.gds`` with the new fill in 230 s. A global
 density count of our own on it (a KLayout script over the die's 16.689 mm2,
-drawn and fill shapes merged) read Activ 35.34%, GatPoly 16.19% and Metal1
-36.92%, against the kit's floors of 35%, 15% and 35% (R3: 34.17% Activ,
-34.28% Metal1). These are estimates, not the kit's deck, and no window was
+drawn and fill shapes merged) read Activ 35.34%, GatPoly 16.19%, Metal1
+36.92%, Metal2 36.21%, Metal3 43.09%, Metal4 45.37% and Metal5 45.18%,
+against the kit's floors of 35% for Activ and the metals and 15% for
+GatPoly (R3, by the kit's deck: Activ 34.17%, Metal1 34.28%, Metal2
+30.94%). These are estimates, not the kit's deck, and no window was
 counted. The decks have not run on it.
