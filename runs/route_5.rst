@@ -360,7 +360,7 @@ minutes: 5 passed; open: slack, clocks, electrical.
    =================  ======  ==================================================
 
 The GDS stage wrote ``6_final.gds`` with the new fill in 230 s. A global
-density count of our own on it (a KLayout script over the die's 16.689 mm2,
+density count of our own on it (``scripts/density_report.py``, over the die's 16.689 mm2,
 drawn and fill shapes merged) read Activ 35.34%, GatPoly 16.19%, Metal1
 36.92%, Metal2 36.21%, Metal3 43.09%, Metal4 45.37% and Metal5 45.18%,
 against the kit's floors of 35% for Activ and the metals and 15% for
