@@ -367,3 +367,14 @@ against the kit's floors of 35% for Activ and the metals and 15% for
 GatPoly (R3, by the kit's deck: Activ 34.17%, Metal1 34.28%, Metal2
 30.94%). These are estimates, not the kit's deck, and no window was
 counted. The decks have not run on it.
+
+10 Next
+=======
+
+The touch stage of commit 4f216a2, with the routed scan splits, then the
+final and GDS stages and the timing group again, should clear the output
+setup miss. The decks need the machine to themselves for some hours and
+have not judged a GDS since S1. The electrical misses sit at the twiddle
+macro's address pins and at ``fanout40868``, and the worst clock slew at a
+leaf net that the tree builder spread across a macro row; none of these
+has been traced further.
