@@ -352,7 +352,7 @@ minutes: 5 passed; open: slack, clocks, electrical.
    check_floorplan    PASS    54.92% over the L at global placement
    check_hold         PASS    hold buffers 2.11% of the cell area
    check_clocks       FAIL    shift skew 0.501 / 0.442 / 0.488 / 0.468 ns (pass);
-                              SRAM lead 0.716 to 1.807 ns (20 findings);
+                              SRAM lead 0.716 to 1.807 ns (21 findings);
                               link_clk insertion 1.521 ns (limit 1.5 ns)
    chain_sim          PASS    22,710 bits, no mismatch, on the final netlist
    check_shift_ir     PASS    VDD 0.421%, VSS 0.449% (0.526% and 0.561% at 1.25 x)
