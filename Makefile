@@ -236,7 +236,8 @@ $(eval $(call stage_hash,touch,$(FLOW_SDC) flow/config.mk $(TOUCH_FILES),eco,$(T
 $(STAMPS)/touch.done: $(STAMPS)/touch.hash
 	rm -f $(RESULTS)/5_5_touch* $(TOUCH_SPLIT)
 	$(FLOW_ENV) SPLIT_INPUT=$(ECO_OUTPUT) SPLIT_OUTPUT=$(TOUCH_SPLIT) SPLIT_SDC=$(abspath $(FLOW_SDC)) \
-	  FILL_CELLS="$(call ORFS_VAR,FILL_CELLS)" $(OPENROAD) flow/scan_split.tcl | tee $(LOGS)/5_5_scan_split.log
+	  FILL_CELLS="$(call ORFS_VAR,FILL_CELLS)" TYP_LIB_FILES=$(call ORFS_VAR,TYP_LIB_FILES) \
+	  RCX_RULES=$(call ORFS_VAR,RCX_RULES) $(OPENROAD) flow/scan_split.tcl | tee $(LOGS)/5_5_scan_split.log
 	test -s $(TOUCH_SPLIT)
 	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(TOUCH_SPLIT) ECO_PASS=place CORNERS=slow ECO_OUTPUT=$(TOUCH_SLOW) \
 	  ECO_REPORT=$(REPORTS)/5_5_touch_slow.rpt ECO_CAP_SCALE=$(ECO_SLOW_CAP_SCALE) ECO_LONG_SLEW=0 \

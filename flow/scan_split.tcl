@@ -10,13 +10,46 @@
 # clock. Each scan input on a clock net gets a buffer beside the net's
 # driver, so the clock net ends at the driver's own cell.
 
+# The slow corner gives the cells' limits, the typical one the clock-pin
+# slew bar of sign-off (touch_repair.tcl)
+define_corners slow typ
 foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(TYP_LIB_FILES) {
+  read_liberty -corner typ $lib
 }
 read_db $::env(SPLIT_INPUT)
+set ::clock_tree_built 1
 read_sdc $::env(SPLIT_SDC)
+set_propagated_clock [all_clocks]
 
-source [file dirname [info script]]/route_layers.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/route_layers.tcl
+
+# ---------------------------------------------------------------- extraction
+# The input is extracted by a separate OpenROAD, since extraction reorders
+# the wires and the router then stops on them (DRT-1010). Sign-off scales
+# the capacitance by 1.12 at the slow corner.
+set spef [file rootname $::env(SPLIT_OUTPUT)]_input.spef
+set script [file rootname $::env(SPLIT_OUTPUT)]_extract.tcl
+set handle [open $script w]
+puts $handle "read_db {$::env(SPLIT_INPUT)}"
+puts $handle "source {$flow_dir/cut_resistance.tcl}"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+puts $handle "write_spef {$spef}"
+puts $handle "file delete -force \[\[ord::get_db_block\] getName\].totCap"
+close $handle
+exec openroad -no_init -exit $script >@ stdout 2>@ stderr
+file delete $script
+set scaled [file rootname $spef]_slow.spef
+exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT 1.12 PF/" $spef > $scaled
+if {[catch {exec grep -m1 -c "^\\*C_UNIT 1.12 PF" $scaled} count] || $count != 1} {
+  utl::error FLW 385 "The capacitance unit of $spef was not scaled."
+}
+read_spef -corner slow $scaled
+read_spef -corner typ $spef
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -96,6 +129,14 @@ foreach split $splits {
   [$driver getInst] setDoNotTouch [lindex $held 1]
   incr count
 }
+
+# Slew, load and clock-pin slew on the routed extraction, on nets that the
+# splits left alone
+set split_nets [dict create]
+foreach split $splits {
+  dict set split_nets [[lindex $split 0] getName] 1
+}
+source $flow_dir/touch_repair.tcl
 
 detailed_placement
 foreach inst $locked {

@@ -78,9 +78,21 @@ $(STAMPS)/check_floorplan_final.done: $(STAMPS)/check_floorplan_final.hash
 	  $(RESULTS)/3_3_place_gp.odb | tee $(REPORTS)/check_floorplan_final.txt
 	cp $< $@
 
-.PHONY: x-check check-floorplan-final
+# ---------------------------------------------------------------- top routing layer
+# Stands in for sign-off's routing top_layer item, which counts the ports,
+# and every port of the chip is its bond pad's TopMetal2 pin
+$(eval $(call stage_hash,check_top_layer_final,scripts/check_top_layer.py $(FINAL_ODB),final,\
+  $(REPORTS)/check_top_layer_final.txt))
+
+$(STAMPS)/check_top_layer_final.done: $(STAMPS)/check_top_layer_final.hash
+	openroad -no_init -exit -python scripts/check_top_layer.py $(FINAL_ODB) Metal5 \
+	  | tee $(REPORTS)/check_top_layer_final.txt
+	cp $< $@
+
+.PHONY: x-check check-floorplan-final check-top-layer-final
 x-check: $(STAMPS)/x_check.done
 check-floorplan-final: $(STAMPS)/check_floorplan_final.done
+check-top-layer-final: $(STAMPS)/check_top_layer_final.done
 
 # ---------------------------------------------------------------- sign-off runs
 $(eval $(call stage_hash,signoff_full,$(SIGNOFF_CONFIG) $(SIGNOFF_READS),gds,$(SIGNOFF_OUT)/report.json))
@@ -108,7 +120,7 @@ signoff-full: $(STAMPS)/signoff_full.done
 signoff-shift: $(STAMPS)/signoff_shift.done
 
 # ---------------------------------------------------------------- sign-off
-SIGNOFF_CHECKS  := x_check check_scan check_floorplan_final check_clocks_final check_hold_final \
+SIGNOFF_CHECKS  := x_check check_scan check_floorplan_final check_top_layer_final check_clocks_final check_hold_final \
                    chain_sim check_shift_ir_final signoff_shift signoff_full
 SIGNOFF_RTL     := x_check
 SIGNOFF_VARS    := CHECK_STAGE=final SCAN_SIM_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_ODB=$(FINAL_ODB)
@@ -118,6 +130,7 @@ SIGNOFF_LOG.flow                  := $(LOGS)
 SIGNOFF_LOG.x_check               := $(SIGNOFF_WORK)/x_check.log
 SIGNOFF_LOG.check_scan            := $(REPORTS)/check_scan.txt
 SIGNOFF_LOG.check_floorplan_final := $(REPORTS)/check_floorplan_final.txt
+SIGNOFF_LOG.check_top_layer_final := $(REPORTS)/check_top_layer_final.txt
 SIGNOFF_LOG.check_clocks_final    := $(REPORTS)/check_clocks_final.txt
 SIGNOFF_LOG.check_hold_final      := $(REPORTS)/check_hold_final.txt
 SIGNOFF_LOG.chain_sim             := $(LOGS)/3_9_chain_sim.log

@@ -11,7 +11,7 @@
 TOUCH_OUTPUT       = $(RESULTS)/5_5_touch.odb
 TOUCH_SLOW         = $(RESULTS)/5_5_touch_slow.odb
 TOUCH_SPLIT        = $(RESULTS)/5_5_split.odb
-TOUCH_FILES        = flow/touch.mk flow/scan_split.tcl $(ECO_FILES)
+TOUCH_FILES        = flow/touch.mk flow/scan_split.tcl flow/touch_repair.tcl $(ECO_FILES)
 
 # A larger margin than the ECO's, since this routing can move the clocks
 # again, though far less, with only the touched nets rerouted
