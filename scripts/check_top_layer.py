@@ -55,22 +55,38 @@ def main(path, top_name):
         wire = net.getWire()
         if wire is not None:
             wired_nets += 1
-            itr = odb.dbWireShapeItr()
-            itr.begin(wire)
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            layer = None
+            point = (0, 0)
             while True:
-                shape = odb.dbShape()
-                if not itr.next(shape):
+                opcode = decoder.next()
+                if opcode == odb.dbWireDecoder.END_DECODE:
                     break
-                shapes += 1
-                if shape.isVia():
-                    layers = [shape.getTechVia().getTopLayer()] if shape.getTechVia() is not None \
-                        else [shape.getVia().getTopLayer()]
+                if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                              odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                    layer = decoder.getLayer()
+                    continue
+                if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                    point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+                    shapes += 1
+                    above = layer
+                elif opcode == odb.dbWireDecoder.TECH_VIA:
+                    shapes += 1
+                    above = decoder.getTechVia().getTopLayer()
+                    layer = above
+                elif opcode == odb.dbWireDecoder.VIA:
+                    shapes += 1
+                    above = decoder.getVia().getTopLayer()
+                    layer = above
+                elif opcode == odb.dbWireDecoder.RECT:
+                    shapes += 1
+                    above = layer
                 else:
-                    layers = [shape.getTechLayer()]
-                for layer in layers:
-                    if layer is not None and layer.getRoutingLevel() > limit:
-                        findings.append(f"wire {net.getName()} on {layer.getName()} at "
-                                        f"{shape.xMin() / dbu:.2f} {shape.yMin() / dbu:.2f} um")
+                    continue
+                if above is not None and above.getRoutingLevel() > limit:
+                    findings.append(f"wire {net.getName()} on {above.getName()} at "
+                                    f"{point[0] / dbu:.2f} {point[1] / dbu:.2f} um")
         for swire in net.getSWires():
             for sbox in swire.getWires():
                 layer = sbox.getTechLayer()
