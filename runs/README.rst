@@ -55,6 +55,8 @@ E6    066b871   eco        \-        \-        -0.016     \-        0      1.638
 S9a   2fb09e1   signoff    -1.300    -20.94    -0.003     \-        \-     \-          route_5.rst
 R9    0492fa9   gds        \-        \-        \-         \-        0      1.641       route_5.rst
 S9c   2fb09e1   signoff    -1.314    -21.37    0.074      \-        \-     \-          route_5.rst
+R10   a1cc865   gds        \-        \-        \-         0         0      1.641       route_6.rst
+S10   672d701   signoff    0.202     0         0.070      \-        \-     \-          route_6.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -90,4 +92,9 @@ constraints. S9a is sign-off's timing and netlist groups on E6, with
 setup the func output setup at the slow corner (TNS over the out_data
 pins) and hold the worst over every mode and corner. R9's final database
 is the touch stage of commit 0492fa9 on E6 (``runs/route_5.rst``, section
-7), and S9c is sign-off's timing group on it, with figures as for S9a.
+7), and S9c is sign-off's timing group on it, with figures as for S9a. R10 is the
+flow rebuilt from an empty build folder on a replaced machine: commit
+9bb912e to detailed routing and a1cc865 from the clock trim on. S10 is
+sign-off's timing group and routing check on R10's final database, with
+setup the worst at the slow corner in func and hold the worst over every
+mode and corner.
