@@ -181,3 +181,32 @@ the facing flops of one macro spread by up to 0.69 ns
 (``u_coef_mem.u_bank1``: 0.757 to 1.371 ns of lead), more than the
 0.4 ns window. Meeting it needs the facing flops' own skew reduced at the
 clock tree stage, which this run did not change.
+
+5 Whole Sign-off Run on R10 (S11)
+=================================
+
+A whole run (``make signoff-full NUM_CORES=8 SIGNOFF_CORES=3``, checkout
+of commit 427a265) started on R10's views at 03:16. By 04:20 it had passed
+lock, design, size, structure, equiv, placement, coverage, crossings,
+bench and power, and printed N/A for frozen and rebuilt. Its main process
+held 27 to 29 GB, and the machine's total use stood at about 38 GB, so
+this time the kernel did not kill it. The DRC decks then ran one at a time
+on a single thread each (the extra rules, density and the tiled main
+rules), with the Magic extraction for LVS beside them, and the density
+deck had been in AFil.g2 since 04:00. At about 04:40 the session ended
+and stopped the run. It left no verdict, and drc and lvs were not judged.
+The build folders were then lost with the machine.
+
+6 Next
+======
+
+- SRAM lead: the facing flops of each macro need their own spread under
+  0.4 ns before any macro clock delay can place them all in the 1.0 to
+  1.4 ns window. A trim of the facing flops' clock pins on the routed
+  extraction (delay cells ahead of the early ones, as the group trim does
+  for leaf buffers), followed by the ECO's hold repair, is the next flow
+  step; it has not been written or tried.
+- link_clk insertion: 22 ps over the 1.5 ns at one falling-edge capture
+  register; not traced further in this run.
+- DRC and LVS need a whole run or a deck group run with the machine to
+  themselves for some hours.
