@@ -178,6 +178,16 @@ $(STAMPS)/trim.done: $(STAMPS)/trim.hash
 	  grep FLW-0367 $(LOGS)/5_4_trim$$round.log; \
 	  input=$$output; spef=$(RESULTS)/5_4_trim$$round.spef; \
 	done
+	for round in $$(seq $(SRAM_TRIM_ROUNDS)); do \
+	  output=$(RESULTS)/5_4_trim_sram$$round.odb; \
+	  $(FLOW_ENV) TRIM_INPUT=$$input TRIM_SPEF=$$spef TRIM_OUTPUT=$$output \
+	    TRIM_REPORT=$(REPORTS)/5_4_trim_sram$$round.rpt TRIM_SDC=$(abspath constraints/func.sdc) \
+	    SRAM_LEAD_LOW=$(SRAM_LEAD_LOW) SRAM_LEAD_HIGH=$(SRAM_LEAD_HIGH) TRIM_ROUTE_TCL=$(abspath flow/route_layers.tcl) \
+	    FILL_CELLS=$(call ORFS_VAR,FILL_CELLS) RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
+	    $(OPENROAD) flow/sram_trim.tcl > $(LOGS)/5_4_trim_sram$$round.log 2>&1 || exit 1; \
+	  grep FLW-0386 $(LOGS)/5_4_trim_sram$$round.log; \
+	  input=$$output; spef=$(RESULTS)/5_4_trim_sram$$round.spef; \
+	done
 	test -s $(TRIM_OUTPUT) && test -s $(TRIM_OUTPUT_SPEF)
 	cp $< $@
 

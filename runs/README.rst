@@ -57,6 +57,7 @@ R9    0492fa9   gds        \-        \-        \-         \-        0      1.641
 S9c   2fb09e1   signoff    -1.314    -21.37    0.074      \-        \-     \-          route_5.rst
 R10   a1cc865   gds        \-        \-        \-         0         0      1.641       route_6.rst
 S10   672d701   signoff    0.202     0         0.070      \-        \-     \-          route_6.rst
+R11   792f45d   gds        \-        \-        0.070      0         0      \-          route_7.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -97,4 +98,7 @@ flow rebuilt from an empty build folder on a replaced machine: commit
 9bb912e to detailed routing and a1cc865 from the clock trim on. S10 is
 sign-off's timing group and routing check on R10's final database, with
 setup the worst at the slow corner in func and hold the worst over every
-mode and corner.
+mode and corner. R11 is the flow of commit 792f45d rebuilt from an
+empty build folder on another replaced machine. Its figures equal R10's
+wherever compared, and its hold figure is the touch stage's own at the
+fast corner.
