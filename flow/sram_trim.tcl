@@ -221,14 +221,25 @@ if {[llength $given_back]} {
 }
 
 # ---------------------------------------------------------------- plan
-# A macro is delayed until its latest facing flop leads by lead_high. Each
-# facing flop then needs enough delay to lead every macro that it faces by
-# lead_low, and may take no more than keeps it under lead_high for each and
-# under its group's top.
+# A macro whose facing flops spread by no more than the clock check's
+# window (lead_low to lead_high and the 0.05 ns kept at each end) is
+# delayed so that their leads sit in the middle of the window; in round 1
+# on R11's database, delaying each macro until its latest flop led by
+# lead_high left eight macros 0.016 to 0.088 ns short at the low end once
+# the delay cells were routed. A macro whose flops spread wider is delayed
+# until its latest facing flop leads by lead_high. Each facing flop then
+# needs enough delay to lead every macro that it faces by lead_low, and may
+# take no more than keeps it under lead_high for each and under its
+# group's top.
 set macro_delay [dict create]
 foreach name $macros {
   lassign [dict get $before $name] low high
-  dict set macro_delay $name [expr {max(0.0, $high - $lead_high)}]
+  if {$high - $low <= $lead_high - $lead_low + 0.1} {
+    set delay [expr {($high + $low - $lead_high - $lead_low) / 2.0}]
+  } else {
+    set delay [expr {$high - $lead_high}]
+  }
+  dict set macro_delay $name [expr {max(0.0, $delay)}]
 }
 set need [dict create]
 set room [dict create]
@@ -353,13 +364,18 @@ proc delay_pins {pins low high last_cell} {
   lappend trimmed [list $first [llength $pins] $count $added $low $high]
 }
 
-# Macros first, so that their facing flops' arrivals stay as planned
+# Macros first, so that their facing flops' arrivals stay as planned. A
+# macro's delay cells came out 0 to 0.1 ns longer once routed than their
+# estimate on R11's database, so the estimate aims that much short of the
+# plan: the chain stops between plan - overshoot and plan - overshoot + 0.1.
+set overshoot [setting SRAM_DELAY_OVERSHOOT 0.1]
 set macro_cells 0
 foreach name $macros {
   set delay [dict get $macro_delay $name]
   if {$delay > 0.05} {
     set count_before $added_cells
-    delay_pins [list $name/A_CLK] $delay [expr {$delay + 0.1}] sg13g2_buf_4
+    set aim [expr {max(0.0, $delay - $overshoot)}]
+    delay_pins [list $name/A_CLK] $aim [expr {$aim + 0.1}] sg13g2_buf_4
     incr macro_cells [expr {$added_cells - $count_before}]
   }
 }

@@ -22,7 +22,9 @@ TRIM_ROUNDS       ?= 2
 # trimmed toward the 1.0 to 1.4 ns lead in func. The window keeps 0.05 ns
 # at each end for the ECO and the final routing. A macro's routed delay
 # overshot its estimate by up to 0.1 ns in one round on R11's database
-# (leads 0.912 to 1.394 ns after it), so a second round follows.
+# (leads 0.912 to 1.394 ns after it), so the trim now centres each macro's
+# leads in the window where their spread allows and aims its delay 0.1 ns
+# short of the plan (flow/sram_trim.tcl), and a second round follows.
 SRAM_LEAD_LOW     ?= 1.05
 SRAM_LEAD_HIGH    ?= 1.35
 SRAM_TRIM_ROUNDS  ?= 2
