@@ -160,7 +160,7 @@ route: $(STAMPS)/route.done
 # wires routed.
 include flow/trim.mk
 
-$(eval $(call stage_hash,trim,$(FLOW_SDC) flow/config.mk $(TRIM_FILES),route,$(TRIM_OUTPUT)))
+$(eval $(call stage_hash,trim,$(FLOW_SDC) flow/config.mk $(TRIM_FILES),route,$(GROUP_TRIM_OUTPUT)))
 
 $(STAMPS)/trim.done: $(STAMPS)/trim.hash
 	rm -f $(TRIM_INPUT_SPEF) $(RESULTS)/5_4_trim*
@@ -178,6 +178,19 @@ $(STAMPS)/trim.done: $(STAMPS)/trim.hash
 	  grep FLW-0367 $(LOGS)/5_4_trim$$round.log; \
 	  input=$$output; spef=$(RESULTS)/5_4_trim$$round.spef; \
 	done
+	test -s $(GROUP_TRIM_OUTPUT) && test -s $(GROUP_TRIM_SPEF)
+	cp $< $@
+
+# ---------------------------------------------------------------- SRAM lead trim
+# The SRAM clock pins and their facing flops are trimmed next, in a stage of
+# their own, so that a change here leaves the group rounds as they are.
+include flow/sram_trim.mk
+
+$(eval $(call stage_hash,sram_trim,$(FLOW_SDC) flow/config.mk $(SRAM_TRIM_FILES),trim,$(TRIM_OUTPUT)))
+
+$(STAMPS)/sram_trim.done: $(STAMPS)/sram_trim.hash
+	rm -f $(RESULTS)/5_4_trim_sram*
+	input=$(GROUP_TRIM_OUTPUT); spef=$(GROUP_TRIM_SPEF); \
 	for round in $$(seq $(SRAM_TRIM_ROUNDS)); do \
 	  output=$(RESULTS)/5_4_trim_sram$$round.odb; \
 	  $(FLOW_ENV) TRIM_INPUT=$$input TRIM_SPEF=$$spef TRIM_OUTPUT=$$output \
@@ -191,8 +204,9 @@ $(STAMPS)/trim.done: $(STAMPS)/trim.hash
 	test -s $(TRIM_OUTPUT) && test -s $(TRIM_OUTPUT_SPEF)
 	cp $< $@
 
-.PHONY: trim
+.PHONY: trim sram-trim
 trim: $(STAMPS)/trim.done
+sram-trim: $(STAMPS)/sram_trim.done
 
 # ---------------------------------------------------------------- post-route ECO
 # Two sessions with one corner each: the slow one delays the test-mode
@@ -200,7 +214,7 @@ trim: $(STAMPS)/trim.done
 # fast one repairs hold and routes what both changed.
 include flow/eco.mk
 
-$(eval $(call stage_hash,eco,$(FLOW_SDC) flow/config.mk $(ECO_FILES),trim,$(ECO_OUTPUT)))
+$(eval $(call stage_hash,eco,$(FLOW_SDC) flow/config.mk $(ECO_FILES),sram_trim,$(ECO_OUTPUT)))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(ECO_OUTPUT) $(ECO_SLOW) $(ECO_TEST_PINS) $(RESULTS)/5_4_eco*

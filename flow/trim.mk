@@ -5,8 +5,8 @@
 # ---------------------------------------------------------------- files
 TRIM_INPUT         = $(RESULTS)/5_route.odb
 TRIM_INPUT_SPEF    = $(RESULTS)/5_4_route.spef
-TRIM_FILES         = flow/trim.mk flow/clock_trim.tcl flow/sram_trim.tcl flow/clock_tree.tcl flow/extract.tcl \
-                     flow/cut_resistance.tcl flow/route_layers.tcl constraints/shift.sdc constraints/func.sdc
+TRIM_FILES         = flow/trim.mk flow/clock_trim.tcl flow/clock_tree.tcl flow/extract.tcl \
+                     flow/cut_resistance.tcl flow/route_layers.tcl constraints/shift.sdc
 
 # ---------------------------------------------------------------- window
 # Each shift group is trimmed to a window of 0.45 ns on the routed
@@ -17,17 +17,5 @@ TRIM_FILES         = flow/trim.mk flow/clock_trim.tcl flow/sram_trim.tcl flow/cl
 TRIM_WINDOW       ?= 0.45
 TRIM_ROUNDS       ?= 2
 
-# ---------------------------------------------------------------- SRAM lead
-# After the group rounds, the SRAM clock pins and their facing flops are
-# trimmed toward the 1.0 to 1.4 ns lead in func. The window keeps 0.05 ns
-# at each end for the ECO and the final routing. A macro's routed delay
-# overshot its estimate by up to 0.1 ns in one round on R11's database
-# (leads 0.912 to 1.394 ns after it), so the trim now centres each macro's
-# leads in the window where their spread allows and aims its delay 0.1 ns
-# short of the plan (flow/sram_trim.tcl), and a second round follows.
-SRAM_LEAD_LOW     ?= 1.05
-SRAM_LEAD_HIGH    ?= 1.35
-SRAM_TRIM_ROUNDS  ?= 2
-
-TRIM_OUTPUT        = $(RESULTS)/5_4_trim_sram$(SRAM_TRIM_ROUNDS).odb
-TRIM_OUTPUT_SPEF   = $(RESULTS)/5_4_trim_sram$(SRAM_TRIM_ROUNDS).spef
+GROUP_TRIM_OUTPUT  = $(RESULTS)/5_4_trim$(TRIM_ROUNDS).odb
+GROUP_TRIM_SPEF    = $(RESULTS)/5_4_trim$(TRIM_ROUNDS).spef
