@@ -58,6 +58,8 @@ S9c   2fb09e1   signoff    -1.314    -21.37    0.074      \-        \-     \-   
 R10   a1cc865   gds        \-        \-        \-         0         0      1.641       route_6.rst
 S10   672d701   signoff    0.202     0         0.070      \-        \-     \-          route_6.rst
 R11   792f45d   gds        \-        \-        0.070      0         0      \-          route_7.rst
+R12   ccdc859   gds        \-        \-        0.068      0         0      1.644       route_8.rst
+S13   ccdc859   signoff    \-        \-        \-         \-        \-     \-          route_8.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -101,4 +103,8 @@ setup the worst at the slow corner in func and hold the worst over every
 mode and corner. R11 is the flow of commit 792f45d rebuilt from an
 empty build folder on another replaced machine. Its figures equal R10's
 wherever compared, and its hold figure is the touch stage's own at the
-fast corner.
+fast corner. R12 is the flow of commit 6f18644 to detailed routing and
+ccdc859 from the clock trim on, with the SRAM lead trim, rebuilt from an
+empty build folder; its hold figure is the touch stage's own at the fast
+corner under the flow constraints. S13 is a whole run on R12 that the
+kernel killed for memory after its power check; S13b is its rerun.

@@ -1,0 +1,208 @@
+.. ---------------------------------------------------------------------------
+.. route_8.rst  run R12 with the SRAM lead trim, and whole run S13
+.. ---------------------------------------------------------------------------
+
+===================================================
+Run Record: Twelfth Chip, SRAM Lead Trim in the Flow
+===================================================
+
+1 Run R12
+=========
+
+The machine was replaced between sessions and the build folder was lost
+again, with the deck run S12 on R11, which left no result. R12 is ``make
+gds NUM_CORES=8`` from an empty build folder on a faster machine, flow of
+commit 6f18644 up to the clock trim and of commit ccdc859 from there on.
+
+The first attempt stopped in the trim stage::
+
+   [ERROR FLW-0380] The SRAM trim needs TRIM_INPUT.
+
+The SRAM rounds ran in a second shell line of the trim recipe, so the
+database name that the group rounds left in a shell variable was gone. The
+trial of the previous session had been run by hand and never met this.
+Commit ccdc859 makes the SRAM trim a stage of its own (``sram_trim``, with
+``flow/sram_trim.mk``) that starts from the last group round's database,
+and the trim stage was run again from the routed database. Its figures
+repeat those of the first attempt.
+
+.. table:: R12 by stage
+
+   ===============  ==========  ==================================================
+   Stage            Ended       Figures
+   ===============  ==========  ==================================================
+   synthesis to     18:09       tree trim round 1: 1,540 clock pins balanced,
+   clock tree                   3,897 cells added
+   global route     18:15       12.25% usage, 0 overflow (as R10 and R11)
+   detailed route   18:44       0 violations
+   group trim       19:42       worst shift group skew 0.718, then 0.489 ns
+   SRAM lead trim   19:58       round 1: 12 macro and 297 flop delay cells;
+                                round 2: 17 flop delay cells; 0 router
+                                violations
+   ECO              20:33       slow pass 861 slew buffers, 1,100 cells; fast
+                                pass 75 hold cells and 387 antenna diodes,
+                                hold +0.008 ns at fast, 0 router violations
+   touch            21:00       19 driver and 9 clock buffers, hold +0.068 ns
+                                at fast
+   final and GDS    21:08       filled and sealed GDS
+   ===============  ==========  ==================================================
+
+The ECO's fast pass warned that one clock sink moved by 0.767 ns after 84
+clock wires were redrawn by the router (FLW-0318, limit 0.010 ns). The
+sink was not named in the report, and the shift skew and SRAM lead below
+are measured on the final database, after the move.
+
+2 SRAM Lead Trim
+================
+
+The trim now centres a macro's facing-flop leads in the 1.05 to 1.35 ns
+window when their spread fits the clock check's 0.4 ns, and aims each
+macro's delay 0.1 ns short of the plan, since the routed delay cells came
+out up to 0.1 ns longer than estimated in the trial on R11 (commit
+6f18644). Its own report, on the trim's extraction in func at the slow
+corner, reads:
+
+.. table:: SRAM lead over the facing flops in R12's trim stage (ns)
+
+   ================================  ==============  ==============  ==============
+   Macro                             before          after round 1   after round 2
+   ================================  ==============  ==============  ==============
+   u_coef_mem.u_bank0                0.980 / 1.469   1.041 / 1.343   1.050 / 1.343
+   u_coef_mem.u_bank1                0.764 / 1.389   1.062 / 1.387   1.074 / 1.387
+   u_coef_mem.u_bank2                0.997 / 1.394   1.018 / 1.394   1.056 / 1.394
+   u_coef_mem.u_bank3                0.764 / 1.381   1.055 / 1.380   1.060 / 1.380
+   u_line_mem0.u_buf0                0.742 / 1.376   1.073 / 1.377   1.073 / 1.377
+   u_line_mem0.u_buf1                0.843 / 1.477   1.053 / 1.356   1.053 / 1.356
+   u_line_mem1.u_buf0                0.849 / 1.485   1.018 / 1.356   1.032 / 1.356
+   u_line_mem1.u_buf1                0.774 / 1.410   0.917 / 1.288   0.971 / 1.288
+   u_line_mem2.u_buf0                0.975 / 1.609   1.011 / 1.384   1.011 / 1.384
+   u_line_mem2.u_buf1                0.847 / 1.442   0.984 / 1.313   0.984 / 1.313
+   u_line_mem3.u_buf0                1.226 / 1.804   1.059 / 1.370   1.066 / 1.370
+   u_line_mem3.u_buf1                0.942 / 1.520   1.069 / 1.396   1.092 / 1.396
+   u_twiddle_mem.u_sram              0.883 / 1.547   1.081 / 1.391   1.081 / 1.391
+   ================================  ==============  ==============  ==============
+
+After round 2, 11 of the 13 macros lie inside 1.0 to 1.4 ns. The give-back
+step tried three macros and gave nothing back. Read from the script, and
+not probed, the likely cause is that a macro's trim cells step in about
+0.3 ns (a dlygate4sd3 to a dlygate4sd1) or not at all (the last buf_4, which
+is not in the step list), while the latest flops allowed only 0.007 to
+0.062 ns. The same would explain the trial's unchanged second round.
+
+3 Project Checks on R12
+=======================
+
+``scripts/check_clocks.tcl`` on R12's final database and SPEF, at the
+slow corner without derates:
+
+.. table:: Clock figures, R10 and R12 final databases (ns)
+
+   ==========================  ================  ================  ==========
+   Figure                      R10               R12               Limit
+   ==========================  ================  ================  ==========
+   shift group skew            0.442 to 0.511    0.461 to 0.513    0.6
+   SRAM lead                   0.722 to 1.820    0.965 to 1.481    1.0 to 1.4
+   findings                    21                9                 0
+   macros fully inside         0 of 13           4 of 13
+   link_clk capture insertion  1.522             1.486             1.5
+   ==========================  ================  ================  ==========
+
+The check still fails on the SRAM lead::
+
+   FAIL  u_core.u_line_mem1.u_buf0.u_macro leads u_core.u_line_mem1.u_buf0.rdata[61]$_DFF_P_/CLK by 0.965 ns, at least 1.0 ns required
+   FAIL  u_core.u_line_mem3.u_buf1.u_macro leads u_core.u_precoder.pc_tone[6]$_DFFE_PP_/CLK by 1.481 ns, at most 1.4 ns allowed
+   check_clocks func: FAIL, 9 findings
+
+Four findings are low by 0.007 to 0.035 ns and five high by 0.001 to
+0.081 ns. The ECO and touch stages moved the leads by up to about 0.1 ns
+after the trim (for example u_line_mem3.u_buf1 from 1.396 to 1.481 ns at
+precoder flops that face several macros). The link_clk insertion now
+passes, by 14 ps, without a change aimed at it.
+
+The project's other scripts, run on R12's final database and netlist with
+``make`` and the variables of ``make signoff`` (one by one, beside S13):
+
+.. table:: Project checks on R12
+
+   =====================  =======  ================================================
+   Check                  Verdict  Figures
+   =====================  =======  ================================================
+   check_scan             PASS     8 chains, 1,393 to 1,394 flops
+   chain_sim              PASS     22,506 shift pulses, 22,710 bits, no mismatch
+   check_hold_buffers     PASS     2,053 hold cells, 33,525 um2, 2.04%
+   check_floorplan        PASS     54.92% over the L at global placement, pads
+                                   34 / 37 / 14 / 5, 11,153 of 11,153 scan flops
+   check_top_layer        PASS     no signal wire above Metal5
+   check_shift_ir         PASS     VDD 0.421%, VSS 0.463% (0.526% and 0.579% at
+                                   1.25 x), limits 1.6% and 2.0%
+   x_check                PASS     no X or Z on the control outputs in 400 cycles
+   check_clocks           FAIL     SRAM lead, 9 findings (above)
+   =====================  =======  ================================================
+
+4 Whole Run S13
+===============
+
+S13 is ``make signoff-full`` (``signoff run signoff/oboe_vtx.toml -j 10
+--record``) on R12's final views, started at 21:08 with the machine to
+itself but for the project's own checks above. It printed:
+
+.. table:: S13 verdicts before it was killed
+
+   =======  ============  ====================================================
+   Verdict  Check         Items
+   =======  ============  ====================================================
+   PASS     lock, design  2 of 2, 14 of 14
+   PASS     size          2 of 2
+   PASS     bench         17 of 17 (27 s)
+   PASS     structure     6 of 6
+   PASS     coverage      3 of 3
+   PASS     equiv         6 of 6
+   PASS     crossings     15 of 15
+   PASS     antenna       1 of 1
+   PASS     placement     3 of 3
+   PASS     gatesim       24 of 24
+   PASS     grid          11 of 11
+   PASS     mutants       2 of 2 (27 of 30 and 17 of 20 caught)
+   OPEN     routing       5 of 6, top_layer on the pending list ('tool:')
+   FAIL     rtl           5 of 6
+   PASS     power         5 of 5
+   =======  ============  ====================================================
+
+At about 21:57 the kernel killed the command's main process::
+
+   Out of memory: Killed process 3889 (python3) total-vm:35591048kB, anon-rss:30622880kB
+
+The main process held 30.6 GB while its four KLayout DRC decks and Magic's
+extraction held another 17 GB, on a machine of 47 GB without swap. A 24 GB
+swap file was added a minute too late to save it; the orphaned decks were
+stopped, and the whole run was started again at 21:59 (S13b) with the swap
+file in place.
+
+The rtl check fails for the first time since S9a::
+
+   fail registers: 610 of 11215 registers' next states differ from the RTL: u_core.u_fft_line0.part_im[10], ...
+   note: 38 registers of the RTL have no partner: u_core.u_fft_line1.part_re[0], u_core.u_fft_line1.coef_diff[0], ...
+   note: every difference comes through those registers
+
+The 38 registers are ones that synthesis removed or merged: the three low
+sum bits of each line's partial products (``part_re``, ``part_im``) and
+the low bit of ``coef_diff`` in every line, sign-extension bits at the top
+of the output stream's stages, ``pre_op[3]``, bit 3 of the link FIFO's read count
+(equal to the top bit of its Gray pointer), one bit of the write pointer's
+synchronizer, and the two low bits of the precoder's adder tree. The check pairs no
+register with them, so it compares the registers that they feed from
+unrelated start states. The flow already keeps the precoder's pick
+registers for the same reason (``flow/synth.tcl``). This is read from the
+check's point list and the RTL, not proved register by register.
+
+SECTION_S13B
+
+5 Next
+======
+
+- SRAM lead: the ECO's hold cells and antenna diodes move the leads after
+  the trim, so a last SRAM round belongs after the touch stage, on the
+  final extraction, or the trim window needs more margin at the high end
+  for the precoder flops that face several macros.
+- The ECO's clock drift warning (0.767 ns) needs the sink named in the
+  report before its cause can be traced.
