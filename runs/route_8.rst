@@ -178,22 +178,24 @@ swap file was added a minute too late to save it; the orphaned decks were
 stopped, and the whole run was started again at 21:59 (S13b) with the swap
 file in place.
 
-The rtl check fails for the first time since S9a::
+S13's rtl check failed::
 
    fail registers: 610 of 11215 registers' next states differ from the RTL: u_core.u_fft_line0.part_im[10], ...
    note: 38 registers of the RTL have no partner: u_core.u_fft_line1.part_re[0], u_core.u_fft_line1.coef_diff[0], ...
    note: every difference comes through those registers
 
-The 38 registers are ones that synthesis removed or merged: the three low
-sum bits of each line's partial products (``part_re``, ``part_im``) and
-the low bit of ``coef_diff`` in every line, sign-extension bits at the top
-of the output stream's stages, ``pre_op[3]``, bit 3 of the link FIFO's read count
-(equal to the top bit of its Gray pointer), one bit of the write pointer's
-synchronizer, and the two low bits of the precoder's adder tree. The check pairs no
-register with them, so it compares the registers that they feed from
-unrelated start states. The flow already keeps the precoder's pick
-registers for the same reason (``flow/synth.tcl``). This is read from the
-check's point list and the RTL, not proved register by register.
+The rerun S13b passed the same check on the same views and configuration
+(6 of 6 items, 567 s against S13's 2,320 s). The command's own ABC script
+differs between the two runs: S13 ran ``&fraig -x -C 100; &sat -a -z -C
+100`` and S13b ``-C 3000`` (``rtl/abc.log.cmd`` of each run), so S13's
+verdict came from a conflict limit thirty times lower, on a machine whose
+memory was full. The 38 unpaired registers are ones that synthesis removed
+or merged (low sum bits of the partial products, sign-extension bits,
+a Gray pointer's top bit); S13b still lists 28 of them in its point list,
+and proves the registers that read them. A change to synthesis that keeps
+these registers was tried on a synthesis of its own in a scratch folder:
+107 more cells and 49 more flip-flops, and an rtl check on that netlist
+passed. Since the layout passes as it is, the change was not taken.
 
 SECTION_S13B
 
