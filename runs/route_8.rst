@@ -197,7 +197,98 @@ these registers was tried on a synthesis of its own in a scratch folder:
 107 more cells and 49 more flip-flops, and an rtl check on that netlist
 passed. Since the layout passes as it is, the change was not taken.
 
-SECTION_S13B
+S13b, the rerun (``make signoff-full``, started at 21:59), printed by
+23:20:
+
+.. table:: S13b verdicts so far
+
+   =======  ============  ====================================================
+   Verdict  Check         Items
+   =======  ============  ====================================================
+   PASS     lock, design  2 of 2, 14 of 14
+   PASS     size, bench   2 of 2, 17 of 17 (runs 49 s in all beside S13b's
+                          own checks)
+   PASS     structure,    6 of 6, 3 of 3, 6 of 6, 15 of 15
+            coverage,
+            equiv,
+            crossings
+   PASS     placement     3 of 3
+   PASS     gatesim       24 of 24
+   PASS     rtl           6 of 6 (567 s)
+   PASS     mutants       2 of 2
+   PASS     antenna       1 of 1
+   PASS     power         5 of 5
+   PASS     parasitics    3 of 3
+   PASS     electrical    28 of 28
+   PASS     slack         57 of 57
+   PASS     corners       15 of 15
+   PASS     ir            2 of 2
+   PASS     macros        15 of 15
+   PASS     grid          11 of 11
+   PASS     exceptions,   3 of 3, 26 of 26, 30 of 30, 34 of 34
+            constrained,
+            clocks, sdc
+   OPEN     routing       5 of 6, top_layer on the pending list ('tool:')
+   =======  ============  ====================================================
+
+Timing is closed on R12 in every mode and corner. The worst paths of
+S13b's own reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. table:: Worst slack in S13b (ns)
+
+   =======  ==============  ==============  ==============  ==============
+   Mode     setup, slow     hold, slow      setup, fast     hold, fast
+   =======  ==============  ==============  ==============  ==============
+   func     +0.195          +0.152          +2.452          +0.068
+   shift    +2.648          +0.133          +3.901          +0.073
+   capture  +2.648          +0.133          +3.900          +0.068
+   =======  ==============  ==============  ==============  ==============
+
+The worst setup path in func at the slow corner is a recovery check::
+
+   Startpoint: u_core.u_clk_rst.u_core_sync.q$_DFF_PN0_
+   Endpoint: u_core.u_out_stream.sample3[8]$_DFFE_PN0P_
+             (recovery check against rising-edge clock clk)
+                                 14.8451   data required time
+                                -14.6507   data arrival time
+                                  0.1945   slack (MET)
+
+and the worst hold path in func at the fast corner is inside the output
+stream::
+
+   Startpoint: u_core.u_out_stream.s5_high[21]$_DFF_P_
+   Endpoint: u_core.u_out_stream.s6_scaled[19]$_DFF_P_
+                                  2.0060   data required time
+                                 -2.0740   data arrival time
+                                  0.0680   slack (MET)
+
+The DRC decks had written their result databases by then, without a
+verdict from the command. Read directly, the front-end and well decks list
+no violation, and the back-end deck (``drc/back.lyrdb``) lists 1,486:
+
+.. table:: Back-end deck findings on R12's GDS, read from its result database
+
+   ==============  =====  ==================================================
+   Rule            Count  Place
+   ==============  =====  ==================================================
+   Pad.fR_M2       627    at the pad cells of all four sides
+   Pad.fR_M3, M4,  90     one at each of the 90 pad cells
+   M5, TM1                each
+   Pad.fR_TM2      126    at the pad cells of all four sides
+   TV2.b           371    TopVia2 spacing where the core ring meets the
+                          grid (x near 300, 1,700 and 3,900 um; y near
+                          300, 1,900 and 3,500 um)
+   TM2.b           2      TopMetal2 spacing at (324 to 338, 453.5) um
+   ==============  =====  ==================================================
+
+Pad.fR is the kit's recommended 7 um exit length of a pad's connection on
+each metal, so the pad cells' own connections meet it nowhere; TV2.b is a
+spacing of 1.06 um that the supply grid's TopVia2 arrays break. These
+figures are this record's own reading of the deck's output, not the
+command's verdict, and the causes were read from the places, not traced
+in the layout.
+
+SECTION_S13B_END
 
 5 Next
 ======
