@@ -60,6 +60,7 @@ S10   672d701   signoff    0.202     0         0.070      \-        \-     \-   
 R11   792f45d   gds        \-        \-        0.070      0         0      \-          route_7.rst
 R12   ccdc859   gds        \-        \-        0.068      0         0      1.644       route_8.rst
 S13   ccdc859   signoff    \-        \-        \-         \-        \-     \-          route_8.rst
+S13b  ccdc859   signoff    0.195     0         0.068      \-        383    \-          route_8.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -107,4 +108,11 @@ fast corner. R12 is the flow of commit 6f18644 to detailed routing and
 ccdc859 from the clock trim on, with the SRAM lead trim, rebuilt from an
 empty build folder; its hold figure is the touch stage's own at the fast
 corner under the flow constraints. S13 is a whole run on R12 that the
-kernel killed for memory after its power check; S13b is its rerun.
+kernel killed for memory after its power check. S13b is its rerun, the
+first whole run to finish: setup the worst at the slow corner in func,
+hold the worst over every mode and corner, and DRC the findings that the
+command counts.
+
+``runs/signoff.csv`` is written by the sign-off command itself (``signoff
+run --record``, which ``make signoff-full`` runs) and is never edited by
+hand; the committed copy holds the figures of S13b.

@@ -288,10 +288,60 @@ figures are this record's own reading of the deck's output, not the
 command's verdict, and the causes were read from the places, not traced
 in the layout.
 
-SECTION_S13B_END
+S13b finished at 23:35 (``SIGNOFF FAIL oboe_vtx (not signed off): 26
+passed; failed: lvs; open: routing, drc``), the first whole run of this
+design to reach its verdict. Its remaining checks:
+
+.. table:: S13b deck verdicts
+
+   =======  ============  ====================================================
+   Verdict  Check         Items
+   =======  ============  ====================================================
+   FAIL     lvs           26 of 27 (5,052 s); the one failure is the stale
+                          pending row: "nothing fails under the pending row
+                          oboe_vtx:lvs: remove the row"
+   OPEN     drc           3 of 9 (5,379 s); gds/wires, gds/cells and deck
+                          pass, six rules fail (below)
+   PASS     goals         1 of 1
+   N/A      levels,       no hardened block, no [[fault]], figures written to
+            faults,       ``runs/signoff.csv``
+            record
+   =======  ============  ====================================================
+
+.. table:: DRC rules that fail in S13b
+
+   ========  =====  ========================================================
+   Rule      Count  First places (um)
+   ========  =====  ========================================================
+   AFil.g2   2      Activ under 25% in the 800 um windows at (3200, 2000)
+                    and (3600, 2000)
+   M1Fil.h   5      Metal1 under 25% at (2400, 2400), (2400, 3200),
+                    (2800, 2000) and two more
+   M3Fil.h   6      Metal3 under 25% at (1200 to 2000, 1200) and three more
+   M4Fil.h   1      Metal4 under 25% at (2400, 1200)
+   TM2.b     1      TopMetal2 space at (331.20, 453.51)
+   TV2.b     368    TopVia2 space at (3931.15, 1971.38) and 367 more
+   ========  =====  ========================================================
+
+The command does not count the 1,113 pad exit-length markers (Pad.fR_*)
+that lie inside the kit's pad cells, where a bond pad meets its I/O cell,
+so of the back-end deck's 1,486 raw findings above it counts 369 (TV2.b
+368 and TM2.b 1, against 371 and 2 in the raw database), and it adds the
+density deck's 14 windows, 383 findings in all. LVS is clean: the pending row was removed afterwards, and the run
+was not repeated to show that verdict. ``runs/signoff.csv`` holds the
+run's 19 figures (setup slack 0.19448 ns, hold slack 0.068006 ns, power
+136.76 mW, cell area 1,643,800 um2, among them).
+
+A 24 GB swap file on the build disk held S13b's memory: 4 GB of it was in
+use while the decks ran beside the 25 to 30 GB main process.
 
 5 Next
 ======
+
+- DRC: more fill in Activ, Metal1, Metal3 and Metal4 where the 800 um
+  windows fall under 25% (the core's macro rows), the supply grid's
+  TopVia2 arrays at the core ring spaced to 1.06 um, and the one TopMetal2
+  spacing at (331, 453) um traced.
 
 - SRAM lead: the ECO's hold cells and antenna diodes move the leads after
   the trim, so a last SRAM round belongs after the touch stage, on the
