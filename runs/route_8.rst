@@ -332,6 +332,11 @@ was not repeated to show that verdict. ``runs/signoff.csv`` holds the
 run's 19 figures (setup slack 0.19448 ns, hold slack 0.068006 ns, power
 136.76 mW, cell area 1,643,800 um2, among them).
 
+The shift-mode power and drop run (``make signoff-shift``, ``--only
+power,ir`` with ``signoff/oboe_vtx_shift.toml``, 12 threads, 23:42 to
+23:52) passed both: 89.529 mW on the chain simulation's activity, static
+drop VDD 0.28% and VSS 0.28%.
+
 A 24 GB swap file on the build disk held S13b's memory: 4 GB of it was in
 use while the decks ran beside the 25 to 30 GB main process.
 
