@@ -2,9 +2,9 @@
 .. route_8.rst  run R12 with the SRAM lead trim, and whole run S13
 .. ---------------------------------------------------------------------------
 
-===================================================
+====================================================
 Run Record: Twelfth Chip, SRAM Lead Trim in the Flow
-===================================================
+====================================================
 
 1 Run R12
 =========
