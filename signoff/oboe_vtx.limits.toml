@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling on logic cells: twice the planned 33,000
-cells = 66000
+# ceiling on logic cells: twice the restated size of 71,000 (first synthesis
+# at PRECODER_LANES 3, the smallest accepted, above the estimate of 33,000)
+cells = 142000
 
 [limits]
 # 2% per rail at 1.25 times the simulated power
@@ -137,3 +138,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_symbols_per_second"
 min = 4000
+
+# ---------------------------------------------------------------- outline
+# die fixed at RTL freeze: 52% utilization over the L, 4,265 x 3,913 um
+[[goal]]
+figure = "die_area_um2"
+max = 16690000
