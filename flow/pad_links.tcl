@@ -89,6 +89,7 @@ proc via_array {swire x1 y1 x2 y2} {
     $via setViaParams $params
   }
   odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+  lappend ::link_vias [list [$swire getNet] $x1 $y1 $x2 $y2]
 }
 
 proc draw {swire side core layer rect} {
@@ -118,6 +119,8 @@ proc ring_segment {net side core} {
 }
 
 # ---------------------------------------------------------------- links
+global link_vias
+set link_vias {}
 set links 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_pad_(vdd|vss)_([wsne])\d+$} [$inst getName] -> kind letter]} {
@@ -211,6 +214,28 @@ foreach inst [$block getInsts] {
   set t1 [expr {$middle - $half}]
   set t2 [expr {$middle + $half}]
 
+  # A strap of the same net that ends closer than the layer's spacing to
+  # the link breaks TM2.b at the ring (0.02 um at u_pad_vdd_w0), so the
+  # link is widened to abut it
+  set spacing [$link_layer getSpacing]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $link_layer} {
+        continue
+      }
+      lassign [from_die $side $core $box] d1 d2 s1 s2
+      if {$d2 <= $own_near || $d1 >= $pin_far || $s2 - $s1 > $length} {
+        continue
+      }
+      if {$s1 > $t2 && $s1 - $t2 < $spacing} {
+        set t2 $s1
+      }
+      if {$s2 < $t1 && $t1 - $s2 < $spacing} {
+        set t1 $s2
+      }
+    }
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   if {!$crosses} {
     draw $swire $side $core $link_layer [list $own_near $pin_far $t1 $t2]
@@ -227,3 +252,32 @@ foreach inst [$block getInsts] {
   incr links
 }
 utl::info FLW 164 "$links core supply pads joined to the core ring."
+
+# ---------------------------------------------------------------- strap vias under the links
+# Where a strap of the net meets the ring inside a link, pdngen's TopVia2
+# array at that crossing stands within the cut spacing of the link's array
+# (TV2.b, about 30 cuts a pad). The link's array joins strap, link and ring
+# there, so the strap's own array is removed.
+set cut_spacing [[$tech findLayer TopVia2] getSpacing]
+set removed 0
+foreach link $link_vias {
+  lassign $link net x1 y1 x2 y2
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [string match pad_link_via_* [$via getName]]
+          || [[$via getBottomLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {[$box xMax] + $cut_spacing > $x1 && [$box xMin] - $cut_spacing < $x2
+          && [$box yMax] + $cut_spacing > $y1 && [$box yMin] - $cut_spacing < $y2} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+utl::info FLW 166 "$removed strap vias removed under the pad links."
