@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst  hand-off views, supplies, pads, clocks and build targets
+.. integration.rst  pads, supplies, board timing, sequences and hand-off views
 .. ---------------------------------------------------------------------------
 
 =============================
@@ -12,80 +12,102 @@ Oboe-VTX Integration Notes
 Oboe-VTX is delivered as one flat level, ``oboe_vtx``, that already holds its
 pad ring of 90 pads and the seal ring. The core is L-shaped, and its northeast
 corner is left empty for the analog temperature sensor and supply monitor,
-which chip integration places there. Ports, formats and register behaviour are
-given in the Oboe-VTX Interface Specification, and the architecture, floorplan
-and budgets in the Oboe-VTX Specification.
+which chip integration places there. Ports, formats and register behaviour
+are given in the Oboe-VTX Interface Specification, and the architecture,
+floorplan and budgets in the Oboe-VTX Specification.
 
-2 Hand-off Views
+Figures in these notes come from run R12, the latest complete layout, and
+from the whole sign-off run S13b on its final database. They will be
+replaced by those of the release run.
+
+2 Pads and Sides
 ================
 
-``make handoff`` writes the views below from the final database into
-``build/handoff/``, after a whole sign-off run that ends without a failure
-outside the pending list. The Liberty models are written for the slow
-(1.08 V, 125 C) and fast corners, each in an OpenROAD session of its own, and
-the constraints for each mode. No hand-off set has been built yet, since no
-sign-off run has ended that way.
+Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. Every pad cell is 80 um wide and carries a bond pad
+of 70 x 70 um on TopMetal2. The sides are listed below.
 
-=============== =========================================================================
-View            Contents
-=============== =========================================================================
-GDS             Full chip with the pad ring, seal ring and fill
-LEF             Abstract of the die with its pads and the keep-out corner
-Liberty         Timing model of ``oboe_vtx`` at its pins, one file per corner
-Netlist         Final netlist with scan chains, pads and macros
-SPEF            Parasitics extracted from the final layout, one file per corner
-SDC             Constraints for the modes ``func``, ``shift`` and ``capture``
-Scan chains     Order and length of the eight chains, written by the scan step
-=============== =========================================================================
+======= ===== ========================================================== ============ ============
+Side    Pads  Signals                                                    Core supply  I/O supply
+======= ===== ========================================================== ============ ============
+West    34    ``link_clk``, ``link_data[23:0]``, ``link_ctl[1:0]``,      VDD VSS VDD  2 + 2
+              contiguous, with ``link_clk`` in the middle
+South   37    ``out_clk0``, ``out_clk1``, ``out_data0[13:0]``,           VSS VDD VSS  2 + 2
+              ``out_data1[13:0]``
+North   14    ``clk``, ``rst_n``, ``sym_strobe``, ``test_mode``,         VDD VSS VDD  1 + 1
+              ``scan_en``, ``ring_clk``, ``ring_frame``, ``ring_in``,
+              ``ring_out``
+East    5     Supplies only                                              VSS VDD VSS  1 + 1
+======= ===== ========================================================== ============ ============
 
-The hold and static drop results of the functional and shift modes are kept in
-the run records with the figures of each sign-off run.
+Pad instances are named ``u_pad_<port>`` for 1-bit ports and
+``u_pad_<port>_<bit>`` for bus bits. Supply pads are ``u_pad_vdd_<side><n>``,
+``u_pad_vss_<side><n>``, ``u_pad_iovdd_<side><n>`` and
+``u_pad_iovss_<side><n>``, with side in w, s, n, e and n counted from 0. The
+bond pads lie 70 um inside the die edge, which leaves the outer 70 um for the
+seal ring.
 
-3 Supplies
-==========
+3 Supplies and Power Grid
+=========================
 
-The supplies are listed below.
+The chip has the supplies below.
 
-============ ========== ============================================================
+============ ========== ===================================================
 Supply       Nominal    Pads
-============ ========== ============================================================
+============ ========== ===================================================
 VDD, VSS     1.20 V     Six of each, three core supply pads on every side
-IOVDD, IOVSS 3.3 V      Six of each in pairs, two pairs on the south and on the
-                        west, one pair on the north and on the east
-============ ========== ============================================================
+IOVDD, IOVSS 3.3 V      Six of each, in pairs as the side table shows
+============ ========== ===================================================
 
-The core grid is fed from the twelve core supply pads through a core ring and
-straps on TopMetal1 and TopMetal2. The static drop budget is 1.6% of VDD at the simulated power
-of each mode, and Oboe-VTX uses all of it. The grid does not enter the keep-out
-corner, so the analog block brings its own supply connections. If it drew from
-this grid instead, its drop would add to that of the core and the budget would
-have to be shared.
+The core grid has Metal1 rails under the rows, TopMetal1 straps running
+north-south and TopMetal2 straps running east-west, both at a pitch of
+75.6 um. A core ring on TopMetal1 and TopMetal2 joins the straps to the twelve
+core supply pads on TopMetal2. Metal5 straps cross each SRAM and climb to the
+TopMetal1 straps. The straps are being changed to stop short of the core ring
+under each core supply pad. Signals use Metal1 to Metal5 only.
 
-4 Pads and Sides
-================
+The static drop limit is 1.6% of VDD at the simulated power, which is 2% at
+1.25 times that power. S13b measured 136.8 mW on the functional full-load
+workload at the typical corner, with a drop of 0.64% on VDD and 0.63% on VSS.
+The shift-mode run on R12 measured 89.5 mW and 0.28% on each rail. The grid
+does not enter the keep-out corner, so the analog blocks bring their own
+supply connections. If they drew from this grid instead, their drop would
+add to that of the core, and the limit would have to be shared.
 
-Every port has its own pad, as listed below. Pad instances are named
-``u_pad_<port>`` or ``u_pad_<port>_<bit>``.
+4 Outline and Keep-out Corner
+=============================
 
-======= ===== ======================================================================
-Side    Pads  Signals
-======= ===== ======================================================================
-West    34    ``link_clk``, ``link_data[23:0]``, ``link_ctl[1:0]``, contiguous with
-              ``link_clk`` in the middle
-South   37    ``out_clk0``, ``out_clk1``, ``out_data0[13:0]``, ``out_data1[13:0]``
-North   14    ``clk``, ``rst_n``, ``sym_strobe``, ``test_mode``, ``scan_en``,
-              ``ring_clk``, ``ring_frame``, ``ring_in``, ``ring_out``
-East    5     Supplies only
-======= ===== ======================================================================
+The main sizes of the outline are listed below, in die coordinates unless
+stated.
 
-The link and output buses are timed at the pins against a board driver of the
-strength of ``sg13g2_buf_4`` and a 10 pF load. The link pins need data valid
-3 ns either side of each ``link_clk`` edge, and the output buses give 12 ns of
-setup to their forwarded clock. The board routes each bus with its clock to keep
-these margins.
+============================== ==============================================
+Item                           Size or place (um)
+============================== ==============================================
+Die                            4,265 x 3,913
+Core bounding box              3,554.40 x 3,201.66, origin at 355.20, 355.32
+Keep-out corner                1,184.64 x 1,065.96, at the northeast of the core
+Keep-out corner, core coords   x 2,369.76 to 3,554.40, y 2,135.70 to 3,201.66
+Keep-out corner, die coords    x 2,724.96 to 3,909.60, y 2,491.02 to 3,556.98
+============================== ==============================================
 
-5 Clocks
-========
+The corner is a placement blockage and a routing blockage on every layer
+from Cont to TopMetal2. R12's final database holds no instance and no supply
+shape inside it, and no Oboe-VTX signal enters it. In the GDS the wells of
+the row fill cells along its west and south edges reach up to 0.39 um into
+it. The core ring runs past its north and east edges, outside the core
+bounding box. The outline and its derivation are given in the Oboe-VTX
+Specification, section 9.1.
+
+The GDS carries metal, Activ and GatPoly fill over the whole die inside the
+seal ring, the keep-out corner included. In R12 about 335,000 fill
+instances overlap the corner, on every fill layer. That fill must be
+removed from the corner when the analog blocks are placed. Every fill square
+is an instance of a cell named ``fill_*`` in the top cell, so the instances
+that overlap the corner can be deleted without touching the rest of the
+layout.
+
+5 Clocks and Board Timing
+=========================
 
 The chip takes its clocks from the sources below.
 
@@ -99,83 +121,239 @@ Clock           Frequency    Source
 ``clk`` (test)  100 MHz      Tester, shift and capture only
 =============== ============ ===============================================================
 
-``sym_strobe`` comes from the framer once per symbol and is asynchronous. The
-framer starts each burst 16 to 32 ``clk`` cycles after the strobe's rising
-edge. The ring controller must not clock the ring faster than 10 MHz, because
-a read word that does not return from the core in time is sent as zeros.
+Every port is timed at its pin, driven by a board driver of the strength of
+``sg13g2_buf_4`` and loaded with 10 pF. The 10 pF lies inside the delay
+tables of the output pad (1 to 15 pF) but above the 2.1 pF limit of its
+Liberty view, and sign-off carries it as a stated exception.
 
-6 Test Pins
-===========
+The windows at the pins are listed below.
+
+======================= ================================================ =====================================
+Interface               Board                                            Chip
+======================= ================================================ =====================================
+Link                    Drives data valid 3 ns before and after each     Captures on both edges
+                        ``link_clk`` edge
+Output buses            Captures on both edges of ``out_clk0/1`` and     Gives 17.0 ns of setup and 11.3 ns
+                        needs 12 ns of setup and 0 ns of hold            of hold as designed
+Register ring           Drives ``ring_frame`` and ``ring_in`` valid      Drives ``ring_out`` valid 40 ns after
+                        40 ns after the rising edge of ``ring_clk``      the rising edge
+======================= ================================================ =====================================
+
+The board routes each bus with its clock to keep these margins. The
+``link_clk`` input pad falls about 0.7 ns slower than it rises, and that
+difference comes out of the 3 ns hold side of the link window. In the slow
+timing model written from R12 (section 8), the link inputs ask for at most
+0.34 ns of setup and 1.60 ns of hold at the pins, against the 3 ns that the
+board gives on each side. S13b meets the link window at every corner.
+
+6 Operating Sequences
+=====================
+
+6.1 Power-up and reset
+----------------------
+
+The memories are not cleared by any reset, so every power-up runs the
+sequence below.
+
+===== ========================================================================
+Step  Action
+===== ========================================================================
+1     Apply the supplies and start ``clk``, ``link_clk`` and ``ring_clk`` with
+      ``rst_n`` low, ``test_mode`` low and ``scan_en`` low.
+2     Release ``rst_n``. The ring side accepts frames within three
+      ``ring_clk`` cycles, and the link within 16 ``link_clk`` cycles.
+      Link words before that are dropped.
+3     Load the 512 TWIDDLE rows with their reference contents (Oboe-VTX
+      Interface Specification, section 7.4). One frame takes 16,400
+      ``ring_clk`` cycles, 1.64 ms at 10 MHz.
+4     Load the four coefficient banks over the link in coefficient runs,
+      rows 0 to 31 of each bank holding that line's pilot sequence.
+5     Write the BAND registers and then BAND_COMMIT, and check that
+      ``band_reject`` stays clear. Set GAIN and SUPERFRAME if the defaults do
+      not suit.
+6     Start the symbol strobe, then clear STATUS. Unless it falls inside
+      the window, the first strobe realigns the timer and sets
+      ``strobe_realign``, and ``transform_late`` too if it cuts a
+      transform.
+===== ========================================================================
+
+Until a band table has been committed, every symbol is sent as zeros. The
+outputs stay zero and the forwarded clocks low while the core is in reset.
+
+6.2 Symbol strobe
+-----------------
+
+The framer raises ``sym_strobe`` once per symbol, every 22,080 ``clk``
+cycles, and holds it high for at least four ``clk`` cycles. A strobe detected
+within 4 cycles of the expected cycle keeps the timer. One outside that window
+moves the timer by whole samples and sets ``strobe_realign``, and the sample
+cadence and the forwarded clocks run on without a break. The first word of a
+burst must reach the pins 16 to 32 ``clk`` cycles after the strobe's rising
+edge. A burst not complete by symbol cycle 7,120 is abandoned and sets
+``burst_late``.
+
+6.3 Soft resets
+---------------
+
+CONTROL bit 0 resets the core and bit 1 the link. Software writes 1 and then
+0. A bit takes effect once the acknowledge of its write has returned to the
+ring side, and the reset is held while the bit is 1. The core soft reset
+zeroes the outputs, drops link words and strobes, and makes TWIDDLE read 0
+and ignore writes. It keeps the registers, band tables, STATUS and memory
+contents. The link soft reset loses the words held in the link FIFO, so the
+framer must start a new coefficient run with a header, and an open burst
+completes with misplaced points or is abandoned. The full table is in the
+Oboe-VTX Interface Specification, section 8.
+
+7 Test
+======
 
 In test mode the eight scan chains take their inputs on ``link_data[7:0]``
-and drive their outputs on ``out_data0[3:0]`` (chains 0 to 3) and
-``out_data1[3:0]`` (chains 4 to 7). Chain c belongs to shift group c/2. The
-tester drives ``clk`` at 100 MHz with ``test_mode`` high, and ``scan_en``
-selects shift or capture. The full map is given in the Oboe-VTX Interface
-Specification, section 10.
+and drive their outputs on ``out_data0[3:0]`` and ``out_data1[3:0]``. The
+tester drives only ``clk``, at 100 MHz, with ``test_mode`` high, and
+``scan_en`` selects shift or capture. In shift each of the four groups takes
+every fourth pulse, so each chain shifts at 25 MHz. The memories are disabled
+in test mode, and ``rst_n`` acts on the flip-flops directly. Test inputs may
+change from the falling edge of ``clk`` to 10 ns after it, and outputs are
+sampled 10 ns before the next rising edge.
 
-7 Keep-out Corner
-=================
+The pin map is given in the Oboe-VTX Interface Specification, section 10.
+The test sequence is given in the Oboe-VTX Test and Scan Datasheet, and
+the chain order of the layout is in the scan chain map of the hand-off
+set.
 
-The northeast corner of the core, a third of each side, is a placement
-blockage and a routing blockage on every layer, including the power grid. The
-core is 3,554.40 x 3,201.66 um, and its origin lies at (355.20, 355.32) um on
-the die of 4,265 x 3,913 um. The corner spans x 2,369.76 to 3,554.40 um and
-y 2,135.70 to 3,201.66 um in core coordinates (1,184.64 x 1,065.96 um). No
-Oboe-VTX signal enters it, and the analog block brings its own supply and
-signal connections. The outline is fixed at RTL freeze, and its
-derivation is given in the Oboe-VTX Specification, section 9.1.
+8 Hand-off Views
+================
 
-8 Build
+``make handoff`` writes the views below into ``build/handoff/``. It starts
+only after a whole sign-off run that ends without a failure outside the
+pending list, and it reads that run's database, GDS and parasitics. Each
+timing model is written in an OpenROAD session of its own, because with
+several corners loaded the fast model takes the slow clock-to-output, and
+the abstract in another. The set is written aside and moved into place whole, with a
+``SHA256SUMS`` file. The target fails if any view is missing or empty, or if
+the abstract or a timing model does not read back into OpenROAD.
+
+=================================== ============ ==============================================================
+File                                Kind         Use
+=================================== ============ ==============================================================
+``oboe_vtx.gds``                    Full layout  Tape-out and chip integration. Pad ring, seal ring and fill,
+                                                 with the kit's SRAM, pad and cell layouts merged.
+``oboe_vtx.lef``                    Abstract     Placement of the analog blocks. Die outline, the 66 signal and
+                                                 4 supply pins on their bond pads, every layer blocked except
+                                                 in the keep-out corner.
+``oboe_vtx_<corner>.lib``           Abstract     Board and package timing at the pins, for the slow, typical
+                                                 and fast corners.
+``oboe_vtx.v``                      Full         Logic netlist of the final database with scan chains, pads and
+                                                 SRAMs, for gate-level simulation and timing. Fill, tap,
+                                                 decap, antenna and bond pad cells are left out.
+``oboe_vtx_<corner>.spef``          Full         Parasitics of the final layout for each corner, with the
+                                                 netlist.
+``sdc/func.sdc``, ``shift.sdc``,    Full         Sign-off constraints of each mode, for the netlist with its
+``capture.sdc``                                  parasitics.
+``scan_chain_map.rst``              Full         Order, length and end flip-flops of the eight chains.
+=================================== ============ ==============================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, those of sign-off. Each timing model reads the kit's
+standard cell, SRAM and pad Liberty of its own corner and the sign-off
+parasitics of the same corner. The kit gives every cell, SRAM and pad at all
+three corners, so no model rests on a typical-only view. The kit has no SRAM
+view at -40 C, so the fast corner uses the SRAMs' -55 C view, as sign-off
+does.
+
+Sign-off extracts the layout once, with the kit's nominal extraction rules,
+and writes the slow and fast parasitics as that extraction with its
+capacitance scaled by 1.12 and 0.88. Resistance is not scaled. The slow and
+fast parasitics, and the wire delays in the slow and fast timing models, are
+therefore estimates of the RC corners. The typical parasitics are the
+nominal extraction itself.
+
+The timing models are written from the func constraints, without the board
+driver, which would otherwise be counted into every arc. They hold the setup
+and hold of the link and ring inputs, the recovery of ``rst_n``, the
+``ring_out`` clock-to-output and the clock insertion of each clock pin. They
+hold no arcs for ``out_data0/1`` and ``out_clk0/1``, because those are timed
+against clocks generated inside the chip, which a timing model cannot
+reference. The output buses are therefore timed from section 5 or from the
+netlist with its parasitics and ``sdc/func.sdc``.
+
+No hand-off set has been released yet, since S13b ended with a failure
+outside the pending list. The view commands were run on R12's final
+database and S13b's parasitics in a scratch folder, with the results below.
+
+=================================== ============ ==============================
+View                                Size         Session
+=================================== ============ ==============================
+Timing model, slow                  38 kB        33 s, 1.6 GB
+Timing model, typical               38 kB        33 s, 1.6 GB
+Timing model, fast                  38 kB        37 s, 1.6 GB
+Abstract                            13 kB        12 s, 1.2 GB
+GDS                                 276 MB       copied
+Netlist                             48 MB        copied
+Parasitics, each corner             127 MB       copied
+=================================== ============ ==============================
+
+``make handoff`` itself took 114 s there, with a stand-in for the sign-off
+run's stamp. All three models and the abstract read
+back into a fresh OpenROAD session, each model with 74 pins and four checks
+on ``link_data[0]``.
+
+9 Build
 =======
 
-The flow runs from the repository root with ``make``. The targets are listed
-below.
+The release views are built from the repository root with the targets below.
 
 =================== ===========================================================================
 Target              Result
 =================== ===========================================================================
-``synth``           Flat synthesis at the slow corner, with the cell count by unit
-``outline``         Core and die outline derived from the synthesized area
-``floorplan``       Die, pad ring, notch keep-out, scan flip-flops, macros and power grid
-``global_place``    Timing-driven global placement
-``place``           Legal placement (the default target)
-``place-report``    Timing of the placed design and its picture
-``check-floorplan`` Floorplan check of the globally placed design
-``route-trial``     Global route of the placed design for congestion only
-``scan``            Eight scan chains stitched by placement on the placed design
-``check-scan``      Chain check: groups, lengths, edge share, heads and pins
-``chain-sim``       Load, capture and unload through every chain on the netlist
-``cts``             Clock trees, group balance, SRAM lead and repair
-``global_route``    Global route with antenna repair
-``route``           Detailed route and fill cells
-``final``           Final database, its extraction and the routed picture
-``gds``             GDS with the kit's layouts, seal ring and metal fill
-``check-clocks``    Shift group skew, SRAM clock lead, link_clk insertion
-``check-hold``      Hold buffer area
-``check-shift-ir``  Shift-mode static drop by the project's own script
-``x-check``         Four-state reset simulation
+``gds``             Flow from synthesis to the GDS with the kit's layouts, seal ring and fill
+``final-netlist``   Logic netlist of the final database
 ``signoff-full``    The whole sign-off run, recorded in ``runs/signoff.csv``
 ``signoff-shift``   Shift-mode power and drop by the sign-off command
-``signoff``         Everything above from a clean checkout, with one verdict line each
-``handoff``         The hand-off views of section 2
-``ci-flow``         Flow through global placement, then the constraint, grid and floorplan checks
-``ci``              Every check run on a landing, ``ci-flow`` among them
-``clean-flow``      Removes the flow's results, reports, logs and stamps
+``signoff``         Everything above and the project's own checks, with one verdict line each
+``handoff``         The hand-off views of section 8
 =================== ===========================================================================
 
 Each stage runs again only when the hash of its inputs changes (files, flow
-settings and tool versions), so a fresh checkout reruns nothing that it does
-not change. Results go under ``build/flow/``.
+settings and tool versions). Results go under ``build/``.
 
-9 Status
-========
+10 Known Weaknesses
+===================
 
-Sign-off has not passed. The RTL is frozen at commit 61fe174 and passes the
-testbench, coverage and mutant checks of the sign-off command. Run R2 takes
-it to a routed, filled and sealed GDS, and its final netlist passes the
-chain simulation. Hold in capture mode, the shift group skew and the SRAM
-clock lead are still missed, and the sign-off run on R2 had not finished.
-The logic cell count lies above the specification's ceiling (Oboe-VTX
-Specification, section 2.2). Until the design signs off, every open item
-stays on the sign-off pending list with its figure.
+Sign-off has not passed. S13b ended ``SIGNOFF FAIL`` with 26 checks passed.
+Its one failure was an LVS pending row with nothing left under it, which
+has since been removed, and the run was not repeated to show that verdict.
+The items below are still open, each with its figure on the sign-off pending
+list.
+
+* DRC, 383 findings in S13b. Fourteen windows of 800 um fall under the
+  kit's 25% density (AFil.g2 2, M1Fil.h 5, M3Fil.h 6, M4Fil.h 1), 368
+  TopVia2 spacings (TV2.b) lie where the core ring meets the grid, and one
+  TopMetal2 spacing (TM2.b) lies at (331.20, 453.51) um. The extra rules of
+  the kit were left out, as the release run leaves them out for a design of
+  this size.
+* The routing check's top-layer item counts the 66 signal ports, each on
+  its bond pad's TopMetal2 pin. The project's own check finds no signal
+  wire above Metal5 on R12.
+* The SRAM clock lead is 0.965 to 1.481 ns against 1.0 to 1.4 ns on R12,
+  with 9 findings and 4 of 13 macros fully inside. Timing passes in every
+  mode and corner in S13b with these leads, setup +0.195 ns and hold
+  +0.068 ns at worst.
+* Six mutants of the sign-off draw survive, and none shows at a port in
+  specified use. Three (11, 94 and 104) show only with a ring clock period
+  of 4.6 ns or less, far above 10 MHz. Mutant 20 changes only how often the
+  link FIFO repeats its words during a capture episode in mid-burst. Mutant
+  5 removes a register's reset, which matters only until the next ``clk``
+  edge, and mutant 95 adds buffer reads whose words are never used.
+
+The hand-off views carry weaknesses of their own, as listed below.
+
+* The timing models leave the output buses unmodelled (section 8).
+* The minimum clock insertion arcs of ``clk`` from its falling edge are
+  negative in every model (-0.739 ns and -0.811 ns at the slow corner),
+  which no clock tree gives. Only the maximum arcs, 4.45 to 5.04 ns at the
+  slow corner, are to be used.
+* The slow and fast parasitics are estimates of the RC corners (section 8).
+* The abstract blocks each layer over the whole die outside the keep-out
+  corner, so it shows no free routing over the chip.

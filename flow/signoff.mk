@@ -169,33 +169,53 @@ signoff:
 	  exit $$failed
 
 # ---------------------------------------------------------------- hand-off views
-# One OpenROAD session a corner: with both corners loaded, the fast view
-# takes the slow clock-to-output. The views are written from the func
-# constraints without set_driving_cell, which write_timing_model would
-# otherwise count into every arc.
-$(eval $(call stage_hash,handoff,flow/views.tcl $(FUNC_SDC) $(SIGNOFF_SDC),gds final_netlist signoff_full,\
-  $(HANDOFF)/oboe_vtx.gds))
+# Every view comes from the signed-off database and sign-off's own
+# parasitics, which it writes for each corner from one extraction. The
+# timing models are written from the func constraints without
+# set_driving_cell, which write_timing_model would otherwise count into
+# every arc.
+TYP_CORNER      := typ_1p20V_25C
+VIEW_CORNERS    := $(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER)
+HANDOFF_VIEWS   := oboe_vtx.gds oboe_vtx.lef oboe_vtx.v scan_chain_map.rst \
+                   $(foreach corner,$(VIEW_CORNERS),oboe_vtx_$(corner).lib oboe_vtx_$(corner).spef) \
+                   $(addprefix sdc/,$(notdir $(SIGNOFF_SDC)))
+
+# The views follow a finished whole run, whatever its verdict, since the
+# release may carry open rows; its report is part of the stage's inputs.
+$(eval $(call stage_hash,handoff,flow/views.tcl flow/views_read.tcl $(FUNC_SDC) $(SIGNOFF_SDC) \
+  $(wildcard $(SIGNOFF_OUT)/report.json),gds final_netlist,$(HANDOFF)/SHA256SUMS))
 
 VIEW_ENV        := VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(SIGNOFF_WORK)/views.sdc
 
 # Written aside and moved in whole, so that a failed run leaves no partial set
 HANDOFF_NEW     := $(HANDOFF).new
 
+#   view_lib: corner, Liberty list of the flow, log
+view_lib         = $(VIEW_ENV) VIEW_LIBS=$(call ORFS_VAR,$(2)) VIEW_SPEF=$(PARASITICS)/$(1).spef \
+                   VIEW_LIB=$(HANDOFF_NEW)/oboe_vtx_$(1).lib \
+                   $(OPENROAD) flow/views.tcl | tee $(LOGS)/$(3).log
+
 $(STAMPS)/handoff.done: $(STAMPS)/handoff.hash
+	test -s $(SIGNOFF_OUT)/report.json || { echo "No finished whole sign-off run in $(SIGNOFF_OUT)."; exit 1; }
 	rm -rf $(HANDOFF_NEW) && mkdir -p $(HANDOFF_NEW)/sdc $(SIGNOFF_WORK)
 	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(SIGNOFF_WORK)/views.sdc
-	$(VIEW_ENV) VIEW_LIBS=$(call ORFS_VAR,SLOW_LIB_FILES) VIEW_SPEF=$(PARASITICS)/$(SLOW_CORNER).spef \
-	  VIEW_LIB=$(HANDOFF_NEW)/oboe_vtx_$(SLOW_CORNER).lib VIEW_LEF=$(HANDOFF_NEW)/oboe_vtx.lef \
-	  $(OPENROAD) flow/views.tcl | tee $(LOGS)/7_1_views_slow.log
-	$(VIEW_ENV) VIEW_LIBS=$(call ORFS_VAR,FAST_LIB_FILES) VIEW_SPEF=$(PARASITICS)/$(FAST_CORNER).spef \
-	  VIEW_LIB=$(HANDOFF_NEW)/oboe_vtx_$(FAST_CORNER).lib \
-	  $(OPENROAD) flow/views.tcl | tee $(LOGS)/7_2_views_fast.log
+	$(call view_lib,$(SLOW_CORNER),SLOW_LIB_FILES,7_1_views_slow)
+	$(call view_lib,$(TYP_CORNER),TYP_LIB_FILES,7_2_views_typ)
+	$(call view_lib,$(FAST_CORNER),FAST_LIB_FILES,7_3_views_fast)
+	VIEW_ODB=$(FINAL_ODB) VIEW_LEF=$(HANDOFF_NEW)/oboe_vtx.lef \
+	  $(OPENROAD) flow/views.tcl | tee $(LOGS)/7_4_views_lef.log
 	cp $(RESULTS)/6_final.gds $(HANDOFF_NEW)/oboe_vtx.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_NEW)/oboe_vtx.v
-	for spef in $(PARASITICS)/*.spef; do cp $$spef $(HANDOFF_NEW)/oboe_vtx_$$(basename $$spef); done
+	for corner in $(VIEW_CORNERS); do cp $(PARASITICS)/$$corner.spef $(HANDOFF_NEW)/oboe_vtx_$$corner.spef; done
 	cp $(SIGNOFF_SDC) $(HANDOFF_NEW)/sdc/
 	cp $(REPORTS)/scan_chain_map.rst $(HANDOFF_NEW)/
-	cd $(HANDOFF_NEW) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF_NEW) && for view in $(HANDOFF_VIEWS); do \
+	  [ -s $$view ] || { echo "Hand-off view $$view is missing or empty."; exit 1; }; \
+	done
+	TECH_LEF=$(call ORFS_VAR,TECH_LEF) VIEW_LEF=$(HANDOFF_NEW)/oboe_vtx.lef \
+	  VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_NEW)/oboe_vtx_$(corner).lib)" \
+	  $(OPENROAD) flow/views_read.tcl | tee $(LOGS)/7_5_views_read.log
+	cd $(HANDOFF_NEW) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
 	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)
 	cp $< $@
 
