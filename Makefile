@@ -279,14 +279,39 @@ $(STAMPS)/touch.done: $(STAMPS)/touch.hash
 .PHONY: touch
 touch: $(STAMPS)/touch.done
 
+# ---------------------------------------------------------------- last SRAM round
+# The ECO and the touch stage move the SRAM clock leads after the trim, so
+# one more round trims the touched chip on its own extraction
+$(eval $(call stage_hash,sram_last,$(FLOW_SDC) flow/config.mk $(SRAM_TRIM_FILES),touch,$(FINAL_INPUT)))
+
+$(STAMPS)/sram_last.done: $(STAMPS)/sram_last.hash
+	rm -f $(RESULTS)/5_6_sram*
+	input=$(SRAM_LAST_INPUT); spef=$(SRAM_LAST_SPEF); \
+	for round in $$(seq $(SRAM_LAST_ROUNDS)); do \
+	  output=$(RESULTS)/5_6_sram$$round.odb; \
+	  $(FLOW_ENV) TRIM_INPUT=$$input TRIM_SPEF=$$spef TRIM_OUTPUT=$$output \
+	    TRIM_REPORT=$(REPORTS)/5_6_sram$$round.rpt TRIM_SDC=$(abspath constraints/func.sdc) \
+	    SRAM_LEAD_LOW=$(SRAM_LEAD_LOW) SRAM_LEAD_HIGH=$(SRAM_LEAD_HIGH) SRAM_GROUP_SKEW=$(SRAM_LAST_GROUP_SKEW) \
+	    TRIM_ROUTE_TCL=$(abspath flow/route_layers.tcl) \
+	    FILL_CELLS=$(call ORFS_VAR,FILL_CELLS) RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
+	    $(OPENROAD) flow/sram_trim.tcl > $(LOGS)/5_6_sram$$round.log 2>&1 || exit 1; \
+	  grep FLW-0386 $(LOGS)/5_6_sram$$round.log; \
+	  input=$$output; spef=$(RESULTS)/5_6_sram$$round.spef; \
+	done
+	test -s $(FINAL_INPUT) && test -s $(FINAL_INPUT_SPEF)
+	cp $< $@
+
+.PHONY: sram-last
+sram-last: $(STAMPS)/sram_last.done
+
 # ---------------------------------------------------------------- final
-# The stock fill step would copy 5_route.odb, so the touched-up database
-# takes its place. USE_FILL stays off, since filler cells are placed before
-# routing.
-$(eval $(call stage_hash,final,flow/config.mk flow/route.mk flow/picture_routed.py,touch,$(RESULTS)/6_final.odb))
+# The stock fill step would copy 5_route.odb, so the last SRAM round's
+# database takes its place. USE_FILL stays off, since filler cells are
+# placed before routing.
+$(eval $(call stage_hash,final,flow/config.mk flow/route.mk flow/picture_routed.py,sram_last,$(RESULTS)/6_final.odb))
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
-	cp $(TOUCH_OUTPUT) $(RESULTS)/6_1_fill.odb
+	cp $(FINAL_INPUT) $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd image=$(WORK)/oboe_vtx_routed.png \
 	  -rd lefs=$(call ORFS_VAR,TECH_LEF SC_LEF ADDITIONAL_LEFS) \

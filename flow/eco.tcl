@@ -233,12 +233,53 @@ dict for {name net} $clock_nets {
   }
 }
 
+# Clock paths only. A pin's arrival property also carries data arrivals,
+# and flow.sdc leaves test_mode free, so the select pin of a test clock mux
+# feeds test_mode's arrival into the tree below it. In R12's fast pass that
+# arrival at the ring clock mux rose by 0.83 ns from the slow pass's partly
+# unrouted database to the routed one, and FLW-0318 took it for a 0.767 ns
+# move of the ring clock tree, whose clock latency moved by 0.03 ns.
+proc clock_arrival {pin rise_fall min_max} {
+  set value ""
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex path_iterator $rise_fall $min_max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {![string match "*(clock *" [$path tag]]} {
+        continue
+      }
+      set arrival [expr {1e9 * [$path arrival]}]
+      if {$value eq "" || ($min_max eq "max" ? $arrival > $value : $arrival < $value)} {
+        set value $arrival
+      }
+    }
+    $iterator finish
+  }
+  return $value
+}
+
+# The path iterators read the timing graph as it stands, so the timing is
+# brought up to date first, and a list without a single clock arrival stops
+# the stage rather than pass the comparison.
 proc sink_arrivals {} {
+  sta::find_timing
   set arrivals {}
+  set found 0
   foreach pin $::clock_sinks {
-    lappend arrivals [list \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] \
-      [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+    set values {}
+    foreach min_max {max min} {
+      foreach rise_fall {rise fall} {
+        set value [clock_arrival $pin $rise_fall $min_max]
+        if {$value ne ""} {
+          set found 1
+        }
+        lappend values $value
+      }
+    }
+    lappend arrivals $values
+  }
+  if {!$found} {
+    utl::error FLW 325 "No clock arrival at any of the [llength $::clock_sinks] clock sinks."
   }
   return $arrivals
 }
@@ -710,14 +751,18 @@ extract_here ${output_stem}.spef
 slack_figures after
 
 # The router may redraw a clock wire beside a changed one. Its latency then
-# moves slightly, and more than ECO_CLOCK_DRIFT fails the stage.
+# moves slightly, and a move of more than ECO_CLOCK_DRIFT is named below.
 set drift 0.0
-foreach before $arrivals_before after [sink_arrivals] {
+set drift_sink "none"
+foreach pin $clock_sinks before $arrivals_before after [sink_arrivals] {
   foreach early $before late $after {
-    set drift [expr {max($drift, abs($late - $early))}]
+    if {$early ne "" && $late ne "" && abs($late - $early) > $drift} {
+      set drift [expr {abs($late - $early)}]
+      set drift_sink [get_full_name $pin]
+    }
   }
 }
-figure "clock" [list [dict size $clock_nets] $clock_rerouted $drift]
+figure "clock" [list [dict size $clock_nets] $clock_rerouted $drift $drift_sink]
 
 # ---------------------------------------------------------------- cells added
 set by_master [dict create]
@@ -793,11 +838,12 @@ lappend lines [format "  %-34s %8d" "router violations" $count_drc]
 lappend lines [format "  %-34s %8d" "antenna nets after repair" $count_antenna]
 lappend lines [format "  %-34s %8d" "antenna repair rounds" $count_rounds]
 lappend lines ""
-lassign [dict get $figures clock] count_clock count_rerouted clock_moved
+lassign [dict get $figures clock] count_clock count_rerouted clock_moved moved_sink
 lappend lines "Clock network"
 lappend lines [format "  %-34s %8d" "nets with pins and cells kept" $count_clock]
 lappend lines [format "  %-34s %8d" "wires redrawn by the router" $count_rerouted]
-lappend lines [format "  %-34s %8.4f ns" "largest sink arrival change" $clock_moved]
+lappend lines [format "  %-34s %8.4f ns" "largest clock arrival change" $clock_moved]
+lappend lines [format "  %-34s %s" "  at" $moved_sink]
 foreach name $clock_redrawn {
   lappend lines "    $name"
 }
@@ -815,7 +861,7 @@ if {$hold_share >= $hold_limit} {
 # Sign-off judges hold on the final extraction, so a larger move is named
 # here and the database kept
 if {$drift > $clock_drift} {
-  utl::warn FLW 318 [format "A clock sink moved by %.4f ns, more than ECO_CLOCK_DRIFT (%s ns)." \
-    $drift $clock_drift]
+  utl::warn FLW 318 [format "Clock sink %s moved by %.4f ns, more than ECO_CLOCK_DRIFT (%s ns)." \
+    $drift_sink $drift $clock_drift]
 }
 utl::info FLW 319 "ECO written to $output after [elapsed] min"

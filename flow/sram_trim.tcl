@@ -8,7 +8,8 @@
 # leads are measured in func at the slow corner, as the clock check judges
 # them. A macro whose latest facing flop leads by too much gets delay at its
 # clock pin, and facing flops that lead by too little get delay at theirs,
-# never past the top of their shift group's window. Only delay is added.
+# never past their shift group's limit. Only delay is added. The last round
+# runs on the touched chip, and its output is the final database.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
@@ -68,27 +69,6 @@ proc arrival {name} {
 }
 
 # ---------------------------------------------------------------- groups
-# Group of every clock sink, and the top of each group's window below its
-# gate, from the rising-edge flops
-set group_of [dict create]
-set group_top [dict create]
-set gate_arrival [dict create]
-for {set group 0} {$group < 4} {incr group} {
-  set gate [group_gate $group]
-  dict set gate_arrival $group [arrival "[$gate getName]/GCLK"]
-  set top -1e9
-  foreach sink [clock_sinks [[$gate findITerm GCLK] getNet]] {
-    dict set group_of $sink $group
-    if {[string match */CLK $sink]} {
-      set value [arrival $sink]
-      if {$value ne ""} {
-        set top [expr {max($top, $value - [dict get $gate_arrival $group])}]
-      }
-    }
-  }
-  dict set group_top $group $top
-}
-
 # Rising-edge flops on clk. The kit's flops trigger on the rise at CLK, so
 # a falling-edge flop is one that the clock reaches through an inverter.
 set rising [dict create]
@@ -96,6 +76,45 @@ set cells [all_registers -rise_clock [get_clocks clk] -cells -edge_triggered]
 foreach pin [get_pins -of_objects [get_cells -quiet $cells -filter "ref_name !~ RM_IHPSG13_*"] \
                -filter "is_register_clock == 1"] {
   dict set rising [pin_name [sta::sta_to_db_pin $pin]] 1
+}
+
+# Group of every clock sink, and the highest latency below its gate that a
+# facing flop may take. Only rising-edge flops within 1 ns of the group's
+# median count. In func the ring interface's flops take ring_clk through
+# their mux (0.62 ns below gate 3 on R12), and group 2 held flops up to
+# 5.36 ns below its gate where the shift check reads 3.470 ns at most. A
+# flop may rise to the group's top less TRIM_GUARD. The last round, which no
+# repair follows, may also take it to the group's bottom plus
+# SRAM_GROUP_SKEW where that is higher.
+set group_skew [setting SRAM_GROUP_SKEW 0.0]
+set group_of [dict create]
+set group_top [dict create]
+set gate_arrival [dict create]
+for {set group 0} {$group < 4} {incr group} {
+  set gate [group_gate $group]
+  dict set gate_arrival $group [arrival "[$gate getName]/GCLK"]
+  set latencies {}
+  foreach sink [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    dict set group_of $sink $group
+    if {[dict exists $rising $sink]} {
+      set value [arrival $sink]
+      if {$value ne ""} {
+        lappend latencies [expr {$value - [dict get $gate_arrival $group]}]
+      }
+    }
+  }
+  set middle [median $latencies]
+  set band {}
+  foreach value $latencies {
+    if {abs($value - $middle) < 1.0} {
+      lappend band $value
+    }
+  }
+  set top [tcl::mathfunc::max {*}$band]
+  set bottom [tcl::mathfunc::min {*}$band]
+  dict set group_top $group [expr {max($top - $guard, $bottom + $group_skew)}]
+  utl::info FLW 388 [format "Group %d: %d rising flops, %.3f to %.3f ns below the gate, limit %.3f ns" \
+    $group [llength $band] $bottom $top [dict get $group_top $group]]
 }
 
 # ---------------------------------------------------------------- leads
@@ -223,14 +242,13 @@ if {[llength $given_back]} {
 # ---------------------------------------------------------------- plan
 # A macro whose facing flops spread by no more than the clock check's
 # window (lead_low to lead_high and the 0.05 ns kept at each end) is
-# delayed so that their leads sit in the middle of the window; in round 1
-# on R11's database, delaying each macro until its latest flop led by
-# lead_high left eight macros 0.016 to 0.088 ns short at the low end once
-# the delay cells were routed. A macro whose flops spread wider is delayed
-# until its latest facing flop leads by lead_high. Each facing flop then
-# needs enough delay to lead every macro that it faces by lead_low, and may
-# take no more than keeps it under lead_high for each and under its
-# group's top.
+# delayed so that their leads sit in the middle of the window, one whose
+# flops spread wider until its latest facing flop leads by lead_high. A
+# plan under 0.05 ns is dropped, because the chain's first buf_4 alone
+# gives about 0.12 ns and pushes the macro's earliest flops down by as
+# much, unless the latest flop leads by more than SRAM_LEAD_TOP, which
+# flop delays cannot cure.
+set lead_top [setting SRAM_LEAD_TOP 1.39]
 set macro_delay [dict create]
 foreach name $macros {
   lassign [dict get $before $name] low high
@@ -239,58 +257,12 @@ foreach name $macros {
   } else {
     set delay [expr {$high - $lead_high}]
   }
+  if {$high > $lead_top} {
+    set delay [expr {max($delay, $high - $lead_high)}]
+  } elseif {$delay <= 0.05} {
+    set delay 0.0
+  }
   dict set macro_delay $name [expr {max(0.0, $delay)}]
-}
-set need [dict create]
-set room [dict create]
-foreach name $macros {
-  set clock_arrival [expr {[arrival $name/A_CLK] + [dict get $macro_delay $name]}]
-  foreach pin [dict get $faces $name] {
-    set value [arrival $pin]
-    set lead [expr {$value - $clock_arrival}]
-    set group [expr {[dict exists $group_of $pin] ? [dict get $group_of $pin] : ""}]
-    set limit [expr {$lead_high - $lead}]
-    if {$group ne ""} {
-      set latency [expr {$value - [dict get $gate_arrival $group]}]
-      set limit [expr {min($limit, [dict get $group_top $group] - $guard - $latency)}]
-    }
-    set wanted [expr {$lead_low - $lead}]
-    dict set need $pin [expr {[dict exists $need $pin] ? max([dict get $need $pin], $wanted) : $wanted}]
-    dict set room $pin [expr {[dict exists $room $pin] ? min([dict get $room $pin], $limit) : $limit}]
-  }
-}
-
-# Flops that need delay, gathered by clock net into clusters of at most
-# eight whose needs all fit under the cluster's least room
-set by_net [dict create]
-set short 0
-dict for {pin wanted} $need {
-  if {$wanted <= 0.0} {
-    continue
-  }
-  if {[dict get $room $pin] < $wanted} {
-    incr short
-  }
-  set net [[db_iterm $pin] getNet]
-  dict lappend by_net [$net getName] [list $pin $wanted [dict get $room $pin]]
-}
-set clusters {}
-dict for {net entries} $by_net {
-  set cluster {}
-  foreach entry [lsort -real -index 1 $entries] {
-    lassign $entry pin wanted limit
-    if {[llength $cluster]} {
-      set least [tcl::mathfunc::min {*}[lmap item $cluster {lindex $item 2}]]
-      if {[llength $cluster] >= 8 || $wanted > min($least, $limit)} {
-        lappend clusters $cluster
-        set cluster {}
-      }
-    }
-    lappend cluster $entry
-  }
-  if {[llength $cluster]} {
-    lappend clusters $cluster
-  }
 }
 
 # ---------------------------------------------------------------- edits
@@ -364,19 +336,87 @@ proc delay_pins {pins low high last_cell} {
   lappend trimmed [list $first [llength $pins] $count $added $low $high]
 }
 
-# Macros first, so that their facing flops' arrivals stay as planned. A
-# macro's delay cells came out 0 to 0.1 ns longer once routed than their
-# estimate on R11's database, so the estimate aims that much short of the
-# plan: the chain stops between plan - overshoot and plan - overshoot + 0.1.
-set overshoot [setting SRAM_DELAY_OVERSHOOT 0.1]
+# Macros first. The chain stops between plan - overshoot and plan -
+# overshoot + 0.1 ns on the estimate. R11's routed chains came out up to
+# 0.1 ns longer than estimated, but R12's came within 0.03 ns, and aiming
+# 0.1 ns short there left seven macros within 0.023 ns of the top of the
+# clock check's window.
+set overshoot [setting SRAM_DELAY_OVERSHOOT 0.03]
 set macro_cells 0
+set macro_start [dict create]
 foreach name $macros {
+  dict set macro_start $name [arrival $name/A_CLK]
   set delay [dict get $macro_delay $name]
-  if {$delay > 0.05} {
+  if {$delay > 0.0} {
     set count_before $added_cells
     set aim [expr {max(0.0, $delay - $overshoot)}]
     delay_pins [list $name/A_CLK] $aim [expr {$aim + 0.1}] sg13g2_buf_4
     incr macro_cells [expr {$added_cells - $count_before}]
+  }
+}
+set macro_estimate [dict create]
+foreach name $macros {
+  dict set macro_estimate $name [expr {[arrival $name/A_CLK] - [dict get $macro_start $name]}]
+}
+
+# ---------------------------------------------------------------- facing flops
+# Each facing flop needs enough delay to lead every macro that it faces by
+# lead_low, and may take no more than keeps it under lead_high for each and
+# under its group's limit. The leads are measured after the macro edits,
+# because a chain adds what its cells give and not its plan. In R12's first
+# round two macros planned for less than 0.1 ns took 0.124 and 0.126 ns,
+# the delay of the first buf_4.
+set need [dict create]
+set room [dict create]
+foreach name $macros {
+  set clock_arrival [arrival $name/A_CLK]
+  foreach pin [dict get $faces $name] {
+    set value [arrival $pin]
+    set lead [expr {$value - $clock_arrival}]
+    set group [expr {[dict exists $group_of $pin] ? [dict get $group_of $pin] : ""}]
+    set limit [expr {$lead_high - $lead}]
+    if {$group ne ""} {
+      set latency [expr {$value - [dict get $gate_arrival $group]}]
+      set limit [expr {min($limit, [dict get $group_top $group] - $latency)}]
+    }
+    set wanted [expr {$lead_low - $lead}]
+    dict set need $pin [expr {[dict exists $need $pin] ? max([dict get $need $pin], $wanted) : $wanted}]
+    dict set room $pin [expr {[dict exists $room $pin] ? min([dict get $room $pin], $limit) : $limit}]
+  }
+}
+
+# Flops that need delay, gathered by clock net into clusters of at most
+# eight whose needs all fit under the cluster's least room
+set by_net [dict create]
+set short 0
+set unmet {}
+dict for {pin wanted} $need {
+  if {$wanted <= 0.0} {
+    continue
+  }
+  if {[dict get $room $pin] < $wanted} {
+    incr short
+    lappend unmet [list $pin $wanted [dict get $room $pin]]
+  }
+  set net [[db_iterm $pin] getNet]
+  dict lappend by_net [$net getName] [list $pin $wanted [dict get $room $pin]]
+}
+set clusters {}
+dict for {net entries} $by_net {
+  set cluster {}
+  foreach entry [lsort -real -index 1 $entries] {
+    lassign $entry pin wanted limit
+    if {[llength $cluster]} {
+      set least [tcl::mathfunc::min {*}[lmap item $cluster {lindex $item 2}]]
+      if {[llength $cluster] >= 8 || $wanted > min($least, $limit)} {
+        lappend clusters $cluster
+        set cluster {}
+      }
+    }
+    lappend cluster $entry
+  }
+  if {[llength $cluster]} {
+    lappend clusters $cluster
   }
 }
 
@@ -388,6 +428,11 @@ foreach cluster $clusters {
   set high [tcl::mathfunc::min {*}[lmap item $cluster {lindex $item 2}]]
   if {$high < 0.12} {
     incr skipped [llength $cluster]
+    foreach item $cluster {
+      if {[lindex $item 2] >= [lindex $item 1]} {
+        lappend unmet $item
+      }
+    }
     continue
   }
   delay_pins [lmap item $cluster {lindex $item 0}] [expr {min($low, $high)}] $high sg13g2_buf_2
@@ -429,15 +474,30 @@ global_route -end_incremental
 utl::info FLW 384 "$added_cells delay cells, [dict size $changed_nets] nets routed again"
 
 # ---------------------------------------------------------------- route
+# The new clock wires can break the antenna rule. A round after the touch
+# stage is the last to route, so the trim repairs them itself, and the
+# diodes' load is in the extraction below.
+set antenna_max [setting TRIM_ANTENNA_ROUNDS 3]
 set violations 0
 set antenna_nets 0
+set antenna_rounds 0
 if {$added_cells > 0} {
   detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  set antenna_nets [check_antennas]
+  set antenna_nets [check_antennas -report_file ${report_stem}_antennas.rpt]
+  while {$antenna_nets > 0 && $violations == 0 && $antenna_rounds < $antenna_max} {
+    incr antenna_rounds
+    repair_antennas
+    detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set antenna_nets [check_antennas -report_file ${report_stem}_antennas.rpt]
+  }
   if {$violations > 0} {
     write_db ${output_stem}_failed.odb
     utl::error FLW 385 "The router left $violations violations, see ${report_stem}_drc.rpt."
+  }
+  if {$antenna_nets > 0} {
+    utl::warn FLW 387 "$antenna_nets nets still break the antenna rule after $antenna_rounds repair rounds."
   }
 }
 filler_placement $fill_cells
@@ -458,8 +518,8 @@ set lines {}
 lappend lines "SRAM clock lead trim of [$block getName], func, slow corner, extracted"
 lappend lines "  input  $input"
 lappend lines "  output $output"
-lappend lines [format "  window %.2f to %.2f ns, %d delay cells, router violations %d, antenna nets %d" \
-  $lead_low $lead_high $added_cells $violations $antenna_nets]
+lappend lines [format "  window %.2f to %.2f ns, %d delay cells, router violations %d, antenna nets %d after %d repair rounds" \
+  $lead_low $lead_high $added_cells $violations $antenna_nets $antenna_rounds]
 lappend lines ""
 lappend lines [format "  %-34s %6s %8s %8s   %8s %8s" macro flops "min" "max" "min" "max"]
 set worst_low 1e9
@@ -472,9 +532,18 @@ foreach name $macros {
   lappend lines [format "  %-34s %6d %8.3f %8.3f   %8.3f %8.3f" $name [llength [dict get $faces $name]] \
     $low_before $high_before $low_after $high_after]
 }
+lappend lines "" "Macro clock delay, planned, estimated and routed (ns)"
+foreach name $macros {
+  lappend lines [format "  %-34s %8.3f %8.3f %8.3f" $name [dict get $macro_delay $name] \
+    [dict get $macro_estimate $name] [expr {[arrival $name/A_CLK] - [dict get $macro_start $name]}]]
+}
 lappend lines "" "Macro clock delay given back (pin, ns, wanted, allowed)"
 foreach entry $given_back {
   lappend lines [format "  %-64s %6.3f %6.3f %6.3f" {*}$entry]
+}
+lappend lines "" "Flops short of room or left, by need (pin, need ns, room ns)"
+foreach entry [lsort -real -decreasing -index 1 $unmet] {
+  lappend lines [format "  %-64s %6.3f %6.3f" {*}$entry]
 }
 lappend lines "" "Delayed pins (first pin, pins, cells, added ns, wanted from, to)"
 foreach entry $trimmed {

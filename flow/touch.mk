@@ -9,6 +9,7 @@
 # the ECO's routed extraction, slow corner first, then fast, and routes the
 # few nets that it changes.
 TOUCH_OUTPUT       = $(RESULTS)/5_5_touch.odb
+TOUCH_OUTPUT_SPEF  = $(RESULTS)/5_5_touch.spef
 TOUCH_SLOW         = $(RESULTS)/5_5_touch_slow.odb
 TOUCH_SPLIT        = $(RESULTS)/5_5_split.odb
 TOUCH_FILES        = flow/touch.mk flow/scan_split.tcl flow/touch_repair.tcl $(ECO_FILES)
