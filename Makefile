@@ -307,11 +307,14 @@ sram-last: $(STAMPS)/sram_last.done
 # ---------------------------------------------------------------- final
 # The stock fill step would copy 5_route.odb, so the last SRAM round's
 # database takes its place. USE_FILL stays off, since filler cells are
-# placed before routing.
-$(eval $(call stage_hash,final,flow/config.mk flow/route.mk flow/picture_routed.py,sram_last,$(RESULTS)/6_final.odb))
+# placed before routing. Filler cells come out of wide empty blocks of rows,
+# where the GDS fill can then reach the Activ density floor.
+$(eval $(call stage_hash,final,flow/config.mk flow/route.mk flow/picture_routed.py flow/fill_gaps.tcl,sram_last,$(RESULTS)/6_final.odb))
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
-	cp $(FINAL_INPUT) $(RESULTS)/6_1_fill.odb
+	GAP_INPUT=$(FINAL_INPUT) GAP_OUTPUT=$(RESULTS)/6_1_fill.odb FILL_CELLS="$(call ORFS_VAR,FILL_CELLS)" \
+	  $(OPENROAD) flow/fill_gaps.tcl 2>&1 | tee $(LOGS)/6_1_fill_gaps.log
+	test -s $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd image=$(WORK)/oboe_vtx_routed.png \
 	  -rd lefs=$(call ORFS_VAR,TECH_LEF SC_LEF ADDITIONAL_LEFS) \

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 #
 # klayout -n sg13g2 -zz -r flow/gds_finish.py -rd input=IN.gds -rd output=OUT.gds
-#   -rd seal_offset=70 (PDK=ihp-sg13g2 and KLAYOUT_PATH set for the kit's PCells)
+#   -rd seal_offset=70 [-rd threads=8] (PDK=ihp-sg13g2 and KLAYOUT_PATH set for the kit's PCells)
 
 import sys
 import time
@@ -57,6 +57,7 @@ log(f"seal ring {seal_box.width() * dbu:.1f} x {seal_box.height() * dbu:.1f} um,
 # covers. Counted as cells, the vias of the power grid and of the routes
 # kept Activ fill 1.2 um and Metal1 fill 0.45 um off each of them.
 seal_offset = float(globals().get("seal_offset", 70.0))
+threads = int(globals().get("threads", 8))
 frame = pya.Region(die.enlarged(-um(seal_offset + 5.0), -um(seal_offset + 5.0)))
 
 cell_boxes = pya.Region()
@@ -114,11 +115,15 @@ def wiring(number, datatype, skip_cells, keep_cells=()):
 
 def fill(label, keep_script, inputs, passes):
     # The free region is found in parallel tiles, then each pass fills what
-    # the one before left with its own square size
+    # the one before left with its own square size. fill_region returns the
+    # polygons too small for a single cell apart from the rest of what it
+    # left, and both go on to the next pass. In run R12 the polygons were
+    # dropped, so the 1 um squares never reached the strips between the
+    # rails of filler rows, where Metal1 stayed at 12%.
     processor = pya.TilingProcessor()
     processor.dbu = dbu
     processor.tile_size(400.0, 400.0)
-    processor.threads = 8
+    processor.threads = threads
     processor.input("frame", frame)
     for name, value in inputs.items():
         processor.input(name, value)
@@ -131,32 +136,36 @@ def fill(label, keep_script, inputs, passes):
         left = []
         for part in parts:
             remaining = pya.Region()
-            top.fill_region(part, cell.cell_index(), footprint, die.p1, remaining, pya.Vector(), None)
-            if not remaining.is_empty():
-                left.append(remaining)
+            unfilled = pya.Region()
+            top.fill_region(part, cell.cell_index(), footprint, die.p1, remaining, pya.Vector(), unfilled)
+            left += [region for region in (remaining, unfilled) if not region.is_empty()]
         parts = left
         count = sum(parent.inst().size() for parent in cell.each_parent_inst())
         log(f"{label}: {count} fill cells of {cell.name}")
 
 
 # ============================================================ metal
-# Squares of 4 um on a 5.5 um pitch, then 1 um on a 1.9 um pitch, at least
-# 0.45 um from any metal of the same layer (MFil.c asks 0.42). The large
-# squares alone give 53%, under the 60% ceiling. Metal1 to Metal4 stay off
-# the SRAMs, which block them. Standard cells hold metal on Metal1 only:
-# Metal1 fill stays off every logic cell and fills over the row fill cells
-# between their rails, and the other layers need not look inside the cells.
+# Squares of 4 um on a 5.5 um pitch (53%, under the 60% ceiling), then 1 um
+# on a 1.44 um pitch. As for Metal1 and Metal2 below, the region kept clear
+# is sized by 0.45 - 0.22 um, so each square ends 0.45 um from metal of its
+# layer (MFil.c asks 0.42). Metal1 to Metal4 stay off the SRAMs, which block
+# them. Standard cells hold metal on Metal1 only: Metal1 fill stays off every
+# logic cell and fills over the row fill cells between their rails, and the
+# other layers need not look inside the cells.
+# In run R12 the 1 um squares sat 0.9 um from the wires on a 1.9 um pitch.
+# The routed channel between the two lower SRAM rows kept 16% Metal3, and
+# the windows over it 23.2 to 23.7% (M3Fil.h asks 25%).
 standard = ["sg13g2_*"]
 for name, number in [("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
     skip = standard + (["RM_IHPSG13_*"] if name != "Metal5" else [])
     inputs = {"drawn": wiring(number, 0, skip), "pins": wiring(number, 2, skip),
               "nofill": wiring(number, 23, skip), "pads": pad_boxes, "macros": macro_boxes}
-    keep = "(drawn + pins).sized(450) + nofill + pads"
+    keep = "(drawn + pins).sized(230) + nofill.sized(230) + pads.sized(230)"
     if name != "Metal5":
-        keep += " + macros.sized(1000)"
+        keep += " + macros.sized(780)"
     fill(name, keep, inputs,
          [make_fill_cell(f"fill_{name}_4", number, 4.0, 4.0, 5.5, 5.5),
-          make_fill_cell(f"fill_{name}_1", number, 1.0, 1.0, 1.9, 1.9)])
+          make_fill_cell(f"fill_{name}_1", number, 1.0, 1.0, 1.44, 1.44)])
 
 # Metal1 and Metal2 stayed at 34% and 31%, under the 35% floor (M1.j, Mn.j),
 # and at 25% in the windows between the SRAM rows (MFil.h). Their squares
@@ -198,7 +207,8 @@ for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
 # of AFil.g3). The bar still ends 0.4 um past it (GFil.j asks 0.18) and
 # gives 29% GatPoly. Activ squares keep 1 um between them, the larger of
 # the AFil.b values in the kit. What the pairs leave gets Activ squares of
-# 2 um on a 3 um pitch.
+# 2 um on a 3 um pitch. Filler cells count as cells here, so the final stage
+# takes them out of wide empty row blocks first (fill_gaps.tcl).
 pair = layout.create_cell("fill_ActivGatPoly")
 pair.shapes(layer(1, 22)).insert(pya.Box(um(0.8), um(0.5), um(5.0), um(3.7)))
 pair.shapes(layer(5, 22)).insert(pya.Box(um(0.4), um(1.4), um(5.4), um(2.8)))
