@@ -14,9 +14,11 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, and B1 to B5 budgets. C1 to C3 came from the same review of
-later architecture changes. C4 came from the layout of run R4, and its fix has
-not had that review. The fixes are in the Oboe-VTX Specification and
-the Oboe-VTX Interface Specification.
+later architecture changes. C4 came from the layout of run R4. F1 to F5
+came from a review of C4's fix and of the floorplan, power grid and SRAM
+clock trim of run R12, worked through R12's reports and the sign-off run
+S13b on it. The fixes are in the Oboe-VTX Specification, the Oboe-VTX
+Interface Specification and the flow scripts.
 
 Each finding is listed below with the run or step that covers it. Lower-case
 names are the testbench runs of the document Testbench vectors, each checked
@@ -65,12 +67,41 @@ C1   A burst started at the strobe can reach the precoder      High     The firs
      before the boundary and be dropped.                                and the burst deadline moves to cycle 7,120.
 C2   Realigning at the next sample edge leaves the timer up to Medium   The timer moves by the nearest whole number of samples, strobe, and the steady strobes of every run
      four cycles off, so a steady framer realigns again.                and the window is four cycles either side.
-C3   A capture pulse advanced the slot counter, so the next    Medium   The slot counter is cleared in every clk cycle with     Slot counter clear in the RTL, scan chain
-     unload began on group 1.                                           scan_en low.                                            simulation on the netlist
-C4   With 400 um channels, 54 to 63% of each fft_line was      High     Channels of 600 um (0.47 mm2), sized for the logic      Placement spill count, sign-off timing and
-     placed above the buffer 1 row, and nets between the                after scan, trees and repair at the placer's density    electrical checks of the next run
+C3   A capture pulse advanced the slot counter, so the next    Medium   The slot counter is cleared in every clk cycle with     Slot counter clear in the RTL, chain
+     unload began on group 1.                                           scan_en low.                                            simulation on R12's final netlist
+C4   With 400 um channels, 54 to 63% of each fft_line was      High     Channels of 600 um (0.47 mm2), sized for the logic      Placement spill count of R13, sign-off
+     placed above the buffer 1 row, and nets between the                after scan, trees and repair at the placer's density    timing and electrical checks of S13b on R12
      halves ran round the macros (2.66 mm of wire for 0.44 mm           of 0.60.
      between the pins).
+F1   The density windows of 800 um that fail lie over          High     Filler cells come out wherever four neighbouring rows   Kit density deck on a trial GDS from R12's
+     standard-cell rows, not the macros. The empty rows hold            are all filler over 20 um or more, and the Activ and    database (14 windows under 25% before, none
+     only fill_1 and fill_2 cells (about 22% Activ), and the            GatPoly fill goes there. The metal fill keeps the       after), fill and well tables clean; sign-off
+     GDS fill keeps 1.2 um off every cell, fillers included,            slivers too small for a 4 um square for its 1 um        DRC on R13
+     so those rows stay near 24% Activ. The Metal1, Metal3 and          squares (Metal1 reached only the rails of filler rows
+     Metal4 windows had causes of their own in the GDS fill.            before), and Metal3 to Metal5 get the closer 1 um
+                                                                        squares of Metal1 and Metal2.
+F2   Each core supply pad's 70 um pin spans a VDD and a VSS    High     The pad link is widened to abut a strap of its own net  Spacing deck and the kit's deck on the ten
+     TopMetal2 strap (75.6 um pitch), so the pad link's                 that ends within the TopMetal2 spacing, and the strap's supply pad windows of the floorplan of run
+     TopVia2 array and the strap's array at the ring overlap            TopVia2 array inside or beside the link's array is      R13 (TV2.b 736 and TM2.b 2 before, 0 after);
+     there, about 31 TV2.b findings a pad, and a link ended             removed, since the link's array joins strap, link and   sign-off DRC on R13
+     0.02 um from a strap of its own net (TM2.b).                       ring there. No strap of the other net overlaps a supply
+                                                                        pad pin.
+F3   The SRAM clock lead is trimmed before the stages that     High     A last trim round on the touched chip's own extraction  Trial round on a copy of R12's touched chip
+     move it. After the trim a macro's facing flip-flops                gives the final database. The trim plans flop delay     (0.965 to 1.481 ns before, 1.027 to 1.381 ns
+     spread 0.29 to 0.37 ns of the 0.4 ns window, seven macros          from the macro delay as routed, aims 0.03 ns short      after, 13 of 13 macros inside); check_clocks
+     sit within 0.023 ns of 1.4 ns and two below 1.0 ns, and a          instead of 0.1 ns, and holds each facing flop to its    and sign-off timing on R13
+     delay cell steps by about 0.3 ns.                                  shift group's true limit (0.55 ns over the group's
+                                                                        earliest flop in the last round).
+F4   The coefficient channel is below C4's own sizing rule:    Medium   No floorplan change, since R12 routes without overflow  Placement report of every run
+     about 0.30 mm2 of rows against 0.47 to 0.57 mm2 for the            and meets timing in sign-off (S13b). The placement      (3_place_spill.rpt); sign-off timing of R13
+     precoder, coef_mem and the link FIFO.                              report counts where the precoder's cells lie: 6,552 of
+                                                                        15,599 in the channel, 4,942 below it and 4,068 beside
+                                                                        it (R13, the same placement as R12).
+F5   C4's margin has gone. Cell area grew 1.50 times from      Medium   The placement report gives every column's and unit's    Placement report of R13 and every later run
+     synthesis to the final design, not 1.33, and no spill              cells in, above, below and beside its channel in every
+     count was recorded after run R8.                                   run. In R13 fft_line0 and fft_line3 have 26.0% and
+                                                                        27.5% outside their channels, the other lines at most
+                                                                        8.1%.
 ==== ========================================================= ======== ======================================================= =============================================
 
 The fixes in C1 and C2 replace the burst deadline of cycle 7,080 and the
@@ -90,8 +121,9 @@ C1          The strobe run starts bursts 16 and 32 cycles after strobes detected
 C2          The strobe run keeps the timer at offsets +4 and -4, realigns it at +5 and -5, and takes one
             strobe 1,000 cycles early. In every run the strobes of a steady framer keep the timer once it
             is aligned.
-C3          The RTL clears the slot counter in every cycle with scan_en low. The scan chain simulation on the
-            netlist shifts, captures and shifts again, and the scan stage that provides it is being built.
+C3          The RTL clears the slot counter in every cycle with scan_en low. The chain simulation on R12's
+            final netlist flushes, captures once, loads and unloads every chain and compares 22,710 bits
+            without a mismatch.
 O2          The coefset run sends a full coefficient set within two symbols, then bursts on the new set.
 L4, L5      The reset_link, reset_core and reset_chip runs reset the chip in mid-burst and check the first
             words and ring accesses after the release.
@@ -99,13 +131,20 @@ B1          Placement and a global route of the floorplan, with no overflow and 
             recorded in the run record First Placements of the Full Design.
 C4          A placement of the 600 um floorplan (trial P5) kept every cell of fft_line0 to fft_line2 in its
             channel and left 27% of fft_line3 above the buffer 1 row. A placement blockage over the middle
-            band east of column 3 put every fft_line in its channel (trial P6), but in run R7 it crowded
-            the middle band, global route detoured clock nets round the buffer 1 row and group 2's
-            latency reached 15.5 ns, so it was removed. Timing and the electrical checks wait for the
-            next run.
+            band east of column 3 (trial P6) crowded the middle band in run R7 and was removed. Sign-off
+            run S13b on R12 passes setup, hold, slew, load and clock-pin slew in every mode and corner with
+            these channels. The placement report of R13 counts 26.0% of fft_line0 beside its column and
+            19.5% of fft_line3 above its buffer 1 row, and at most 8.1% outside for the other lines.
+F1          The kit's density deck on a GDS made from R12's database with the filler gaps and the new fill
+            finds no window under 25% on any layer, and the fill and well tables find no marker.
+F2          The kit's deck on the ten supply pad windows of R13's floorplan, cut to the top metal layers,
+            finds no TV2.b or TM2.b marker, against 736 and 2 on R12's floorplan, and otherwise the same
+            markers, all inside the pad cells at the cut.
+F3          A last round on a copy of R12's touched chip puts all 13 macros' facing flops at 1.027 to
+            1.381 ns, with fast-corner hold at +0.011 ns in the flow's own timing.
 B4          The first synthesis exceeded the planned size with three lanes, and the planned size is restated
             from the measured count (Oboe-VTX Specification, section 2.2).
 =========== ===================================================================================================
 
-Every testbench run named passes on the RTL. The scan chain simulation, the
-scan script and the sign-off steps named wait for the stages after placement.
+Every testbench run named passes on the RTL. The sign-off results of R13
+for F1 to F3 are given in the run record of R13.
