@@ -120,8 +120,10 @@ signoff-full: $(STAMPS)/signoff_full.done
 signoff-shift: $(STAMPS)/signoff_shift.done
 
 # ---------------------------------------------------------------- sign-off
-SIGNOFF_CHECKS  := x_check check_scan check_floorplan_final check_top_layer_final check_clocks_final check_hold_final \
-                   chain_sim check_shift_ir_final signoff_shift signoff_full
+# The whole run comes first, so that with make -j2 the project's checks run
+# beside it one at a time instead of after its hour and a half
+SIGNOFF_CHECKS  := signoff_full x_check check_scan check_floorplan_final check_top_layer_final check_clocks_final \
+                   check_hold_final chain_sim check_shift_ir_final signoff_shift
 SIGNOFF_RTL     := x_check
 SIGNOFF_VARS    := CHECK_STAGE=final SCAN_SIM_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_ODB=$(FINAL_ODB)
 SIGNOFF_FLAGS   := --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_VARS)
