@@ -220,14 +220,15 @@ sampled 10 ns before the next rising edge.
 The pin map is given in the Oboe-VTX Interface Specification, section 10.
 The test sequence is given in the Oboe-VTX Test and Scan Datasheet, and
 the chain order of the layout is in the scan chain map of the hand-off
-set.
+set and, flip-flop by flip-flop, in ``doc/scan_chains.csv``.
 
 8 Hand-off Views
 ================
 
 ``make handoff`` writes the views below into ``build/handoff/``. It starts
-only after a whole sign-off run that ends without a failure outside the
-pending list, and it reads that run's database, GDS and parasitics. Each
+once a whole sign-off run has finished, whatever its verdict, and it reads
+that run's database, GDS and parasitics. The README states whether that
+run signed the chip off. Each
 timing model is written in an OpenROAD session of its own, because with
 several corners loaded the fast model takes the slow clock-to-output, and
 the abstract in another. The set is written aside and moved into place whole, with a
