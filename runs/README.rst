@@ -61,6 +61,8 @@ R11   792f45d   gds        \-        \-        0.070      0         0      \-   
 R12   ccdc859   gds        \-        \-        0.068      0         0      1.644       route_8.rst
 S13   ccdc859   signoff    \-        \-        \-         \-        \-     \-          route_8.rst
 S13b  ccdc859   signoff    0.195     0         0.068      \-        383    \-          route_8.rst
+R13   037a787   gds        \-        \-        0.073      0         0      1.646       route_9.rst
+S14   037a787   signoff    0.180     0         0.037      \-        0      \-          route_9.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -111,8 +113,13 @@ corner under the flow constraints. S13 is a whole run on R12 that the
 kernel killed for memory after its power check. S13b is its rerun, the
 first whole run to finish: setup the worst at the slow corner in func,
 hold the worst over every mode and corner, and DRC the findings that the
-command counts.
+command counts. R13 is the flow rebuilt from an empty build folder in a
+second checkout, commit 6f222f6 to the group trim, 809aed9 from the SRAM
+lead trim to the last SRAM round and 037a787 for the final and GDS stages;
+its hold figure is the touch stage's own at the fast corner. S14 is the
+whole run of ``make signoff -j2`` on R13 at 037a787, the first to end
+``SIGNOFF OPEN`` with only a 'tool:' row open, with figures as for S13b.
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff
 run --record``, which ``make signoff-full`` runs) and is never edited by
-hand; the committed copy holds the figures of S13b.
+hand; the committed copy holds the figures of S14.
