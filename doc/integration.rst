@@ -279,9 +279,9 @@ against clocks generated inside the chip, which a timing model cannot
 reference. The output buses are therefore timed from section 5 or from the
 netlist with its parasitics and ``sdc/func.sdc``.
 
-No hand-off set has been released yet, since S13b ended with a failure
-outside the pending list. The view commands were run on R12's final
-database and S13b's parasitics in a scratch folder, with the results below.
+No hand-off set has been released yet; the release run builds the first.
+The view commands were run on R12's final database and S13b's parasitics
+in a scratch folder, with the results below.
 
 =================================== ============ ==============================
 View                                Size         Session
@@ -322,25 +322,18 @@ settings and tool versions). Results go under ``build/``.
 10 Known Weaknesses
 ===================
 
-Sign-off has not passed. S13b ended ``SIGNOFF FAIL`` with 26 checks passed.
-Its one failure was an LVS pending row with nothing left under it, which
-has since been removed, and the run was not repeated to show that verdict.
-The items below are still open, each with its figure on the sign-off pending
-list.
+Sign-off has not passed. The whole run S14 on run R13 ended ``SIGNOFF
+OPEN`` with 28 checks passed, DRC without a finding and LVS clean. The
+items below are still open or thin.
 
-* DRC, 383 findings in S13b. Fourteen windows of 800 um fall under the
-  kit's 25% density (AFil.g2 2, M1Fil.h 5, M3Fil.h 6, M4Fil.h 1), 368
-  TopVia2 spacings (TV2.b) lie where the core ring meets the grid, and one
-  TopMetal2 spacing (TM2.b) lies at (331.20, 453.51) um. The extra rules of
-  the kit were left out, as the release run leaves them out for a design of
-  this size.
 * The routing check's top-layer item counts the 66 signal ports, each on
-  its bond pad's TopMetal2 pin. The project's own check finds no signal
-  wire above Metal5 on R12.
-* The SRAM clock lead is 0.965 to 1.481 ns against 1.0 to 1.4 ns on R12,
-  with 9 findings and 4 of 13 macros fully inside. Timing passes in every
-  mode and corner in S13b with these leads, setup +0.195 ns and hold
-  +0.068 ns at worst.
+  its bond pad's TopMetal2 pin, and stays open as a fault of the command.
+  The project's own check finds no signal wire above Metal5 on R13.
+* Hold has 0.037 ns of margin at the fast corner in S14, on scan hops into
+  the facing flip-flops that the last SRAM lead round delays, and the
+  link_clk capture insertion is 1.496 ns against its 1.5 ns budget.
+* The extra rules of the kit were left out of DRC, as the release run
+  leaves them out for a design of this size.
 * Six mutants of the sign-off draw survive, and none shows at a port in
   specified use. Three (11, 94 and 104) show only with a ring clock period
   of 4.6 ns or less, far above 10 MHz. Mutant 20 changes only how often the
