@@ -25,7 +25,9 @@ PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
 ORFS_VARS  := DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK) \
               VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FLOW_SDC)) \
               NUM_CORES=$(NUM_CORES)
-ORFS       := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
+# The stock flow's goals (do-yosys-canonicalize do-yosys ...) are steps of one
+# stage and must run in order, whatever -j the caller gives.
+ORFS       := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 OPENROAD   := openroad -no_init -threads $(NUM_CORES) -exit
 ORFS_VAR    = "$$(for name in $(1); do $(ORFS) print-$$name | sed 's/^[A-Z_]*[:=] *//'; done | xargs)"
 FLOW_ENV   := WORK=$(WORK) RESULTS=$(RESULTS) REPORTS=$(REPORTS) FLOW_SDC=$(abspath $(FLOW_SDC)) \

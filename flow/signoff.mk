@@ -159,11 +159,12 @@ summary_line     = verdict=FAIL; said=; \
 # the flow's own make and run later steps after a failed one. The checks are
 # made in a second make, which also lets checks.mk find the final SPEF
 # when it reads it. If the flow fails, only the checks that do not read
-# it are run.
+# it are run. The flow itself is built one stage at a time (-j1), so that
+# make signoff -j2 builds the same chip as make signoff.
 .PHONY: signoff
 signoff:
 	@rm -rf $(VERDICTS) && mkdir -p $(VERDICTS)
-	$(MAKE) $(SIGNOFF_FLAGS) -S signoff-flow && checks="$(SIGNOFF_CHECKS)" || checks="$(SIGNOFF_RTL)"; \
+	$(MAKE) $(SIGNOFF_FLAGS) -j1 -S signoff-flow && checks="$(SIGNOFF_CHECKS)" || checks="$(SIGNOFF_RTL)"; \
 	  $(MAKE) $(SIGNOFF_FLAGS) -k $$(printf '$(VERDICTS)/%s ' $$checks) || true
 	@echo "Sign-off of oboe_vtx"; \
 	  failed=0; \
