@@ -224,3 +224,21 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.hash
 
 .PHONY: handoff
 handoff: $(STAMPS)/handoff.done
+
+# ---------------------------------------------------------------- drop maps
+# Sign-off's ir check writes each rail's voltage at every supply pin as a
+# table only. make drop-maps draws each rail for both runs (func at the
+# full-load workload, shift at the shift workload) in 10 um cells over the
+# die, each cell at the worst drop inside it; the die's size comes from the
+# whole run's report. Sign-off's ir runs at the typical corner, 1.20 V.
+DROP_NOMINAL    := 1.20
+
+.PHONY: drop-maps
+drop-maps:
+	mkdir -p $(REPORTS)
+	for rail in VDD VSS; do \
+	  python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir/$$rail.voltage.csv $(REPORTS)/drop_func_$$rail.png \
+	    --rail $$rail --nominal $(DROP_NOMINAL) --report $(SIGNOFF_OUT)/report.json && \
+	  python3 scripts/drop_map.py $(SHIFT_OUT)/ir/$$rail.voltage.csv $(REPORTS)/drop_shift_$$rail.png \
+	    --rail $$rail --nominal $(DROP_NOMINAL) --report $(SIGNOFF_OUT)/report.json || exit 1; \
+	done
