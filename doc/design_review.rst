@@ -68,38 +68,38 @@ C1   A burst started at the strobe can reach the precoder      High     The firs
 C2   Realigning at the next sample edge leaves the timer up to Medium   The timer moves by the nearest whole number of samples, strobe, and the steady strobes of every run
      four cycles off, so a steady framer realigns again.                and the window is four cycles either side.
 C3   A capture pulse advanced the slot counter, so the next    Medium   The slot counter is cleared in every clk cycle with     Slot counter clear in the RTL, chain
-     unload began on group 1.                                           scan_en low.                                            simulation on R12's final netlist
-C4   With 400 um channels, 54 to 63% of each fft_line was      High     Channels of 600 um (0.47 mm2), sized for the logic      Placement spill count of R13, sign-off
-     placed above the buffer 1 row, and nets between the                after scan, trees and repair at the placer's density    timing and electrical checks of S13b on R12
+     unload began on group 1.                                           scan_en low.                                            simulation on R14's final netlist
+C4   With 400 um channels, 54 to 63% of each fft_line was      High     Channels of 600 um (0.47 mm2), sized for the logic      Placement spill count of R14, sign-off
+     placed above the buffer 1 row, and nets between the                after scan, trees and repair at the placer's density    timing and electrical checks of S15 on R14
      halves ran round the macros (2.66 mm of wire for 0.44 mm           of 0.60.
      between the pins).
 F1   The density windows of 800 um that fail lie over          High     Filler cells come out wherever four neighbouring rows   Kit density deck on a trial GDS from R12's
      standard-cell rows, not the macros. The empty rows hold            are all filler over 20 um or more, and the Activ and    database (14 windows under 25% before, none
      only fill_1 and fill_2 cells (about 22% Activ), and the            GatPoly fill goes there. The metal fill keeps the       after), fill and well tables clean; sign-off
-     GDS fill keeps 1.2 um off every cell, fillers included,            slivers too small for a 4 um square for its 1 um        DRC on R13
+     GDS fill keeps 1.2 um off every cell, fillers included,            slivers too small for a 4 um square for its 1 um        DRC of S15 on R14
      so those rows stay near 24% Activ. The Metal1, Metal3 and          squares (Metal1 reached only the rails of filler rows
      Metal4 windows had causes of their own in the GDS fill.            before), and Metal3 to Metal5 get the closer 1 um
                                                                         squares of Metal1 and Metal2.
 F2   Each core supply pad's 70 um pin spans a VDD and a VSS    High     The pad link is widened to abut a strap of its own net  Spacing deck and the kit's deck on the ten
      TopMetal2 strap (75.6 um pitch), so the pad link's                 that ends within the TopMetal2 spacing, and the strap's supply pad windows of the floorplan of run
      TopVia2 array and the strap's array at the ring overlap            TopVia2 array inside or beside the link's array is      R13 (TV2.b 736 and TM2.b 2 before, 0 after);
-     there, about 31 TV2.b findings a pad, and a link ended             removed, since the link's array joins strap, link and   sign-off DRC on R13
+     there, about 31 TV2.b findings a pad, and a link ended             removed, since the link's array joins strap, link and   sign-off DRC of S15 on R14
      0.02 um from a strap of its own net (TM2.b).                       ring there. No strap of the other net overlaps a supply
                                                                         pad pin.
 F3   The SRAM clock lead is trimmed before the stages that     High     A last trim round on the touched chip's own extraction  Trial round on a copy of R12's touched chip
      move it. After the trim a macro's facing flip-flops                gives the final database. The trim plans flop delay     (0.965 to 1.481 ns before, 1.027 to 1.381 ns
      spread 0.29 to 0.37 ns of the 0.4 ns window, seven macros          from the macro delay as routed, aims 0.03 ns short      after, 13 of 13 macros inside); check_clocks
-     sit within 0.023 ns of 1.4 ns and two below 1.0 ns, and a          instead of 0.1 ns, and holds each facing flop to its    and sign-off timing on R13
+     sit within 0.023 ns of 1.4 ns and two below 1.0 ns, and a          instead of 0.1 ns, and holds each facing flop to its    and sign-off timing, R14 and S15
      delay cell steps by about 0.3 ns.                                  shift group's true limit (0.55 ns over the group's
                                                                         earliest flop in the last round).
 F4   The coefficient channel is below C4's own sizing rule:    Medium   No floorplan change, since R12 routes without overflow  Placement report of every run
-     about 0.30 mm2 of rows against 0.47 to 0.57 mm2 for the            and meets timing in sign-off (S13b). The placement      (3_place_spill.rpt); sign-off timing of R13
+     about 0.30 mm2 of rows against 0.47 to 0.57 mm2 for the            and meets timing in sign-off (S13b). The placement      (3_place_spill.rpt); sign-off timing of S15
      precoder, coef_mem and the link FIFO.                              report counts where the precoder's cells lie: 6,552 of
                                                                         15,599 in the channel, 4,942 below it and 4,068 beside
-                                                                        it (R13, the same placement as R12).
-F5   C4's margin has gone. Cell area grew 1.50 times from      Medium   The placement report gives every column's and unit's    Placement report of R13 and every later run
+                                                                        it (R14, the same placement as R12 and R13).
+F5   C4's margin has gone. Cell area grew 1.50 times from      Medium   The placement report gives every column's and unit's    Placement report of every run since R13
      synthesis to the final design, not 1.33, and no spill              cells in, above, below and beside its channel in every
-     count was recorded after run R8.                                   run. In R13 fft_line0 and fft_line3 have 26.0% and
+     count was recorded after run R8.                                   run. In R14 fft_line0 and fft_line3 have 26.0% and
                                                                         27.5% outside their channels, the other lines at most
                                                                         8.1%.
 ==== ========================================================= ======== ======================================================= =============================================
@@ -121,7 +121,7 @@ C1          The strobe run starts bursts 16 and 32 cycles after strobes detected
 C2          The strobe run keeps the timer at offsets +4 and -4, realigns it at +5 and -5, and takes one
             strobe 1,000 cycles early. In every run the strobes of a steady framer keep the timer once it
             is aligned.
-C3          The RTL clears the slot counter in every cycle with scan_en low. The chain simulation on R12's
+C3          The RTL clears the slot counter in every cycle with scan_en low. The chain simulation on R14's
             final netlist flushes, captures once, loads and unloads every chain and compares 22,710 bits
             without a mismatch.
 O2          The coefset run sends a full coefficient set within two symbols, then bursts on the new set.
@@ -132,8 +132,8 @@ B1          Placement and a global route of the floorplan, with no overflow and 
 C4          A placement of the 600 um floorplan (trial P5) kept every cell of fft_line0 to fft_line2 in its
             channel and left 27% of fft_line3 above the buffer 1 row. A placement blockage over the middle
             band east of column 3 (trial P6) crowded the middle band in run R7 and was removed. Sign-off
-            run S13b on R12 passes setup, hold, slew, load and clock-pin slew in every mode and corner with
-            these channels. The placement report of R13 counts 26.0% of fft_line0 beside its column and
+            run S15 on R14 passes setup, hold, slew, load and clock-pin slew in every mode and corner with
+            these channels. The placement report of R14 counts 26.0% of fft_line0 beside its column and
             19.5% of fft_line3 above its buffer 1 row, and at most 8.1% outside for the other lines.
 F1          The kit's density deck on a GDS made from R12's database with the filler gaps and the new fill
             finds no window under 25% on any layer, and the fill and well tables find no marker.
@@ -146,8 +146,8 @@ B4          The first synthesis exceeded the planned size with three lanes, and 
             from the measured count (Oboe-VTX Specification, section 2.2).
 =========== ===================================================================================================
 
-Every testbench run named passes on the RTL. On run R13, with the fixes of
-F1 to F3, the whole sign-off run S14 finds no DRC finding, LVS is clean,
+Every testbench run named passes on the RTL. On the release run R14 (commit
+40b7c74), with the fixes of F1 to F3, the whole sign-off run S15 finds no DRC finding, LVS is clean,
 setup and hold are met in every mode and corner (hold +0.037 ns at worst),
 and check_clocks reads the SRAM lead at 1.051 to 1.387 ns for all 13
 macros.

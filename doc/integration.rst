@@ -16,9 +16,10 @@ which chip integration places there. Ports, formats and register behaviour
 are given in the Oboe-VTX Interface Specification, and the architecture,
 floorplan and budgets in the Oboe-VTX Specification.
 
-Figures in these notes come from run R12, the latest complete layout, and
-from the whole sign-off run S13b on its final database. They will be
-replaced by those of the release run.
+Figures in these notes come from the release run of 1.0 at commit 40b7c74,
+``make signoff -j2`` from a clean checkout and an empty build folder: the
+flow run R14, the whole sign-off run S15 on its final database, and the
+hand-off views that ``make handoff`` built from them.
 
 2 Pads and Sides
 ================
@@ -63,13 +64,17 @@ The core grid has Metal1 rails under the rows, TopMetal1 straps running
 north-south and TopMetal2 straps running east-west, both at a pitch of
 75.6 um. A core ring on TopMetal1 and TopMetal2 joins the straps to the twelve
 core supply pads on TopMetal2. Metal5 straps cross each SRAM and climb to the
-TopMetal1 straps. The straps are being changed to stop short of the core ring
-under each core supply pad. Signals use Metal1 to Metal5 only.
+TopMetal1 straps. Each core supply pad is joined to the core ring by a link
+across the pad side, on TopMetal2 for VDD and on TopMetal1 for VSS, and a
+link that runs beside a strap of its own net abuts it. Signals use Metal1 to
+Metal5 only.
 
 The static drop limit is 1.6% of VDD at the simulated power, which is 2% at
-1.25 times that power. S13b measured 136.8 mW on the functional full-load
-workload at the typical corner, with a drop of 0.64% on VDD and 0.63% on VSS.
-The shift-mode run on R12 measured 89.5 mW and 0.28% on each rail. The grid
+1.25 times that power. S15 measured 137.2 mW on the functional full-load
+workload at the typical corner, with a drop of 0.634% on VDD and 0.629% on
+VSS. The shift-mode run on R14 measured 89.65 mW and 0.277% and 0.281%. The
+Oboe-VTX Test and Scan Datasheet, section 6.4, gives both runs in full with
+their drop maps. The grid
 does not enter the keep-out corner, so the analog blocks bring their own
 supply connections. If they drew from this grid instead, their drop would
 add to that of the core, and the limit would have to be shared.
@@ -91,20 +96,22 @@ Keep-out corner, die coords    x 2,724.96 to 3,909.60, y 2,491.02 to 3,556.98
 ============================== ==============================================
 
 The corner is a placement blockage and a routing blockage on every layer
-from Cont to TopMetal2. R12's final database holds no instance and no supply
-shape inside it, and no Oboe-VTX signal enters it. In the GDS the wells of
-the row fill cells along its west and south edges reach up to 0.39 um into
-it. The core ring runs past its north and east edges, outside the core
+from Cont to TopMetal2. R14's final database holds no instance, row, supply
+shape or signal wire inside it (check_floorplan on R14). In R14's GDS no
+shape lies inside it but fill and the boundary marker layers of the cells
+and the seal ring (189/4 and 39/4). The core ring runs past its north and east edges, outside the core
 bounding box. The outline and its derivation are given in the Oboe-VTX
 Specification, section 9.1.
 
 The GDS carries metal, Activ and GatPoly fill over the whole die inside the
-seal ring, the keep-out corner included. In R12 about 335,000 fill
-instances overlap the corner, on every fill layer. That fill must be
-removed from the corner when the analog blocks are placed. Every fill square
-is an instance of a cell named ``fill_*`` in the top cell, so the instances
-that overlap the corner can be deleted without touching the rest of the
-layout.
+seal ring, the keep-out corner included. That fill must be removed from
+the corner when the analog blocks are placed. Every fill square is placed
+in the top cell as a cell named ``fill_*``, alone or in a regular array. In
+R14's GDS 334,604 squares overlap the corner, on every fill layer. They
+belong to 1,577 instances, of which 279 lie wholly inside the corner and
+1,298 are arrays that cross its edge. Those arrays must be split at the edge
+(with KLayout's Resolve Array, or Instance.explode in its Python API), so that only the squares
+inside are deleted and the rest of the layout is kept.
 
 5 Clocks and Board Timing
 =========================
@@ -135,16 +142,19 @@ Link                    Drives data valid 3 ns before and after each     Capture
                         ``link_clk`` edge
 Output buses            Captures on both edges of ``out_clk0/1`` and     Gives 17.0 ns of setup and 11.3 ns
                         needs 12 ns of setup and 0 ns of hold            of hold as designed
-Register ring           Drives ``ring_frame`` and ``ring_in`` valid      Drives ``ring_out`` valid 40 ns after
-                        40 ns after the rising edge of ``ring_clk``      the rising edge
+Register ring           Drives ``ring_frame`` and ``ring_in`` valid      Drives ``ring_out`` from the rising
+                        40 ns after the rising edge of ``ring_clk``      edge, valid from 40 ns before the
+                                                                         next rising edge until that edge
 ======================= ================================================ =====================================
 
-The board routes each bus with its clock to keep these margins. The
+The board routes each bus with its clock to keep these margins. S15 gives
+``ring_out`` 51.3 ns of setup and 6.9 ns of hold margin on its window at
+the slow corner. The
 ``link_clk`` input pad falls about 0.7 ns slower than it rises, and that
 difference comes out of the 3 ns hold side of the link window. In the slow
-timing model written from R12 (section 8), the link inputs ask for at most
-0.34 ns of setup and 1.60 ns of hold at the pins, against the 3 ns that the
-board gives on each side. S13b meets the link window at every corner.
+timing model of the release (section 8), the link inputs ask for at most
+0.33 ns of setup and 1.61 ns of hold at the pins, against the 3 ns that the
+board gives on each side. S15 meets the link window at every corner.
 
 6 Operating Sequences
 =====================
@@ -279,26 +289,28 @@ against clocks generated inside the chip, which a timing model cannot
 reference. The output buses are therefore timed from section 5 or from the
 netlist with its parasitics and ``sdc/func.sdc``.
 
-No hand-off set has been released yet; the release run builds the first.
-The view commands were run on R12's final database and S13b's parasitics
-in a scratch folder, with the results below.
+The hand-off set of release 1.0 was built by ``make handoff`` from the
+release run (R14 and S15, commit 40b7c74) in 79 s, with the results below.
 
 =================================== ============ ==============================
 View                                Size         Session
 =================================== ============ ==============================
-Timing model, slow                  38 kB        33 s, 1.6 GB
-Timing model, typical               38 kB        33 s, 1.6 GB
-Timing model, fast                  38 kB        37 s, 1.6 GB
-Abstract                            13 kB        12 s, 1.2 GB
-GDS                                 276 MB       copied
+Timing model, slow                  38 kB        about 25 s
+Timing model, typical               38 kB        22 s
+Timing model, fast                  38 kB        23 s
+Abstract                            13 kB        15 s
+GDS                                 227 MB       copied
 Netlist                             48 MB        copied
-Parasitics, each corner             127 MB       copied
+Parasitics, each corner             107 MB       copied
 =================================== ============ ==============================
 
-``make handoff`` itself took 114 s there, with a stand-in for the sign-off
-run's stamp. All three models and the abstract read
-back into a fresh OpenROAD session, each model with 74 pins and four checks
-on ``link_data[0]``.
+The abstract read back at 4,265.00 x 3,913.00 um with 70 pins, and each
+timing model with 74 pins and four checks on ``link_data[0]``. Each model's
+session reports 994 drivers without parasitics. They are the 35 input
+ports and the 31 pad outputs, which join their bond pads without a wire,
+and 928 clock-tree dummy loads whose outputs drive nothing, so no arc of a
+model misses a wire that the layout has. The checksums of the set are
+listed in the run record of the release.
 
 9 Build
 =======
@@ -322,14 +334,16 @@ settings and tool versions). Results go under ``build/``.
 10 Known Weaknesses
 ===================
 
-Sign-off has not passed. The whole run S14 on run R13 ended ``SIGNOFF
+Sign-off has not passed. The whole run S15 of the release ended ``SIGNOFF
 OPEN`` with 28 checks passed, DRC without a finding and LVS clean. The
 items below are still open or thin.
 
 * The routing check's top-layer item counts the 66 signal ports, each on
   its bond pad's TopMetal2 pin, and stays open as a fault of the command.
-  The project's own check finds no signal wire above Metal5 on R13.
-* Hold has 0.037 ns of margin at the fast corner in S14, on scan hops into
+  The project's own check finds no signal wire above Metal5 on R14. A
+  routing-only run of the sign-off command at version 1.6d on R13 reads
+  the same 66 ports.
+* Hold has 0.037 ns of margin at the fast corner in S15, on scan hops into
   the facing flip-flops that the last SRAM lead round delays, and the
   link_clk capture insertion is 1.496 ns against its 1.5 ns budget.
 * The extra rules of the kit were left out of DRC, as the release run
@@ -345,8 +359,8 @@ The hand-off views carry weaknesses of their own, as listed below.
 
 * The timing models leave the output buses unmodelled (section 8).
 * The minimum clock insertion arcs of ``clk`` from its falling edge are
-  negative in every model (-0.739 ns and -0.811 ns at the slow corner),
-  which no clock tree gives. Only the maximum arcs, 4.45 to 5.04 ns at the
+  negative in every model (-0.789 ns and -0.863 ns at the slow corner),
+  which no clock tree gives. Only the maximum arcs, 4.31 to 4.99 ns at the
   slow corner, are to be used.
 * The slow and fast parasitics are estimates of the RC corners (section 8).
 * The abstract blocks each layer over the whole die outside the keep-out

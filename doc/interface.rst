@@ -47,8 +47,8 @@ Port                  Dir Width Side Function and timing
 ``ring_clk``          in  1     N    Register ring clock, at most 10 MHz, asynchronous to ``clk``
 ``ring_frame``        in  1     N    Frame, sampled on ``ring_clk`` rising, valid 40 ns after the edge
 ``ring_in``           in  1     N    Serial data in, timed as ``ring_frame``
-``ring_out``          out 1     N    Serial data out, launched on ``ring_clk`` rising, valid 40 ns
-                                     after the edge
+``ring_out``          out 1     N    Serial data out, launched on ``ring_clk`` rising, valid from
+                                     40 ns before the next rising edge until that edge
 ===================== === ===== ==== ===================================================================
 
 In shift and capture every port has 10 ns of input and output delay on its
@@ -440,11 +440,12 @@ Reset                        Resets                               Keeps         
 ``rst_n``                    Everything                           Memory contents                Outputs zero, forwarded clocks low,
                                                                                                  link words and ring frames ignored
 Core soft reset (CONTROL[0]) Timer, superframe position and       Registers, band tables,        Outputs zero, forwarded clocks low,
-                             pending load, precoder (burst, run,  STATUS, ring, link capture,    link words dropped, strobe ignored,
-                             holding registers), transform and    memory contents                TWIDDLE reads 0 and writes are
+                             pending load, precoder (burst, run,  STATUS, ring, link capture     link words dropped, strobe ignored,
+                             holding registers), transform and    data, memory contents          TWIDDLE reads 0 and writes are
                              buffer valid bits, streamer tail,                                   ignored
                              output registers, both sides of the
-                             link FIFO
+                             link FIFO, link capture control
+                             bits
 Link soft reset (CONTROL[1]) Link capture, both sides of the link Everything else, including an  Link words dropped
                              FIFO                                 open burst or run in the
                                                                   precoder

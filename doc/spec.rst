@@ -120,8 +120,9 @@ to the planned 33,000 cells, and keeps three lanes if three already exceed it.
 ``PRECODER_LANES`` is therefore 3, the smallest accepted value, and the planned
 size is restated as the measured count of about 71,000 logic cells (70,798
 in the table above, 71,057 after the precoder's pick registers were kept).
-The ceiling on logic cells in the specification's limits is twice the
-restated size, 142,000.
+The specification's limits plan 142,000 logic cells, twice the restated
+size, and sign-off accepts up to 1.5 times that figure (213,000). The
+release run counts 71,055 logic cells and 11,153 flip-flops.
 
 The excess lies in the datapaths. The complex multiplier of a transform line
 alone takes about 4,400 cells, nearly the whole of the line's estimate. The
@@ -134,7 +135,8 @@ are small. They average 15.5 um2, against the 28.4 um2 assumed in the plan.
 -------------
 
 The latencies of the RTL of commit 3b8eac7 are listed below, in ``clk``
-cycles.
+cycles. They were not measured again on the frozen RTL, whose later changes
+touch scan, resets and the link capture registers only.
 
 =============================================================== =====================
 Path                                                            Cycles
@@ -323,8 +325,11 @@ Instance                        Cell (``u_cell``)        Function
 6 Shift Groups and Scan
 =======================
 
-Every scan flip-flop belongs to one of four shift groups, and each group is
-clocked through its own clock gate at the root of the tree. The gate enable is
+Every scan flip-flop but the two of the shift slot counter belongs to one of
+four shift groups, and each group is clocked through its own clock gate at
+the root of the tree. The slot counter is left off the chains, because it
+runs on the ungated ``clk`` and picks the group that each shift pulse
+reaches. The gate enable is
 high unless test_mode and scan_en are both high. In shift it is high for group
 g when a 2-bit slot counter equals g. The slot counter runs on the ungated
 ``clk``. It is cleared by ``rst_n``, cleared synchronously in every ``clk``
@@ -354,10 +359,14 @@ Group   Contents
         of ``out_stream``
 ======= ==========================================================================================
 
-The groups hold equal flip-flop counts within 1%, so that no shift edge clocks
-more than 27% of the scan flip-flops. The scan step may move single flip-flops
-between groups to finish the balance, because the groups are identical in
-functional mode. There are eight chains, two per group, of equal length within
+The table gives the groups before the balance. The groups hold equal
+flip-flop counts within 1%, so that no shift edge clocks more than 27% of the
+scan flip-flops. The scan step moves flip-flops of the shared units between
+groups to finish the balance, which it may do because the groups are
+identical in functional mode. In the release run it moved 353 flip-flops of
+``precoder`` to group 0 and 485 to group 2, and spread the shared logic of
+``out_stream`` over all four groups, which then hold 2,788, 2,788, 2,787 and
+2,788 flip-flops. There are eight chains, two per group, of equal length within
 2%. Chain c belongs to group c/2, and falling-edge flip-flops are placed at the
 head of their chain. The pin map is given in the Oboe-VTX Interface
 Specification, section 10. Each chain's scan input passes an AND gate with
@@ -388,9 +397,10 @@ Reset           Asserted by                       Released on       Resets
 ``rst_core_n``  ``rst_n``, core soft reset        clk rising        Every other clk unit, the rising half of ``out_ddr``, the
                                                                     rising-edge divider flops
 ``rst_fall_n``  ``rst_n``, core soft reset        clk falling       The falling-edge divider flops
-``rst_link_n``  ``rst_n``, link soft reset        link_clk rising   Link capture
+``rst_link_n``  ``rst_n``, link soft reset        link_clk rising   Link side of the FIFO reset
 ``rst_ring_n``  ``rst_n``                         ring_clk rising   Ring side of ``ring_if``
-FIFO reset      ``rst_core_n`` or ``rst_link_n``  both sides        Both sides of the link FIFO
+FIFO reset      ``rst_core_n`` or ``rst_link_n``  both sides        Both sides of the link FIFO, and the control bits of the link
+                                                                    capture registers
 =============== ================================= ================= ============================================================
 
 The falling-edge divider flops have a synchronizer of their own, released on
@@ -470,9 +480,10 @@ so the L must hold (4.1578 + 1.0972) / 0.52 = 10.106 mm2. The L is 8/9 of its
 bounding box, which is therefore 11.369 mm2. At the plan's aspect ratio of 0.9
 the box is 3,554.40 um wide on the 0.48 um site grid and 3,201.66 um tall on
 the 3.78 um row grid. The width holds the four buffer columns with 70 um
-between them and 60 um margins (3,468 um), and the height holds the columns,
-the middle band and the coefficient stack (2,946 um). ``make outline`` prints
-this derivation from the synthesis report. The main sizes follow in the next
+between them and 60 um margins (3,468 um), and the height holds the columns
+with their 600 um channels, the middle band and the coefficient stack
+(3,146 um). ``make outline`` prints this derivation from the synthesis
+report, with the first plan's 400 um channels and so a height of 2,946 um. The main sizes follow in the next
 table.
 
 ============================================== ======================================
@@ -495,8 +506,8 @@ pad row is 3,273 um long and holds 34 pads of 80 um (2,720 um), and the south
 row is 3,625 um long and holds 37 pads (2,960 um).
 
 Placement adds the scan flip-flops, the tie cells of the flip-flops without
-reset and the placer's buffers, about 3.4 points of utilization in all on the
-earlier outline. The floorplan check accepts 51% to 56% at global placement.
+reset and the placer's buffers, about 3 points of utilization in all (54.92%
+at global placement in the release run). The floorplan check accepts 51% to 56% at global placement.
 A higher figure means that the logic has grown and the outline must be
 derived again.
 
@@ -510,7 +521,7 @@ and pads that it connects to. The regions are shown in the next table.
 ================================ ==========================================================================
 Region                           Contents
 ================================ ==========================================================================
-South band, y 60 to 1,333 um     Four columns, one per line from west to east. Each stacks the line's
+South band, y 60 to 1,334 um     Four columns, one per line from west to east. Each stacks the line's
                                  buffer 0 (mirrored, pins up), a 600 um channel with ``fft_line``,
                                  ``line_mem`` and the stream lane, and buffer 1 (pins down).
 South strip below the columns    ``out_ddr`` beside the south pads, bus 0 under columns 0 and 1, bus 1
@@ -519,16 +530,19 @@ Middle band above the columns    ``fft_seq``, the twiddle macro (pins down) and 
                                  centre, with the group clock gates and the slot counter at the balance
                                  point of the tree
 West, upper half                 Coefficient macros in a 2x2 stack, pins facing a 200 um channel that
-                                 holds ``precoder``, ``coef_mem`` and the link FIFO at its west end
+                                 holds ``coef_mem``, part of ``precoder`` and the link FIFO at its west
+                                 end
 West edge                        Link capture flip-flops beside their pads, on a ``link_clk`` tree along
                                  the edge
-North edge, west of the notch    ``ring_if`` and ``regs`` beside their pads
+Middle band east of the stack    ``regs`` and ``ring_if``, below the keep-out corner
 ================================ ==========================================================================
 
 A column stacks 336.46 + 600 + 336.46 = 1,273 um. Its channel is
 784.48 x 600 um (0.471 mm2) and holds ``fft_line`` (about 9,300 cells),
 ``line_mem`` (about 580) and a quarter of ``out_stream`` (about 1,900), some
-11,800 cells or 0.18 mm2 at the synthesis of commit 3b8eac7. Scan, the clock
+11,800 cells or 0.18 mm2 at the synthesis of commit 3b8eac7 (9,330 to 9,402
+cells of ``fft_line`` and about 1,930 of a quarter of ``out_stream`` in the
+release run's synthesis). Scan, the clock
 trees and repair bring that to about 0.24 mm2, which the placer spreads at a
 density of 0.60 over 0.40 mm2. In a 400 um channel (0.314 mm2) more than half
 of each ``fft_line`` was placed above the buffer 1 row, and its nets to the
@@ -538,13 +552,19 @@ Metal5 over the macros runs east-west only.
 The coefficient stack is 2 x 784.48 + 70 = 1,639 um wide and
 2 x 626.70 + 200 = 1,453 um tall, and it is placed about 60 um below the north
 edge. The lower pair is mirrored with pins up and the upper pair has pins
-down. The channel (0.33 mm2) holds ``precoder`` and ``coef_mem``, 14,348 cells
-or 0.21 mm2, which fills about 65% of it before the link receiver and about
-78% with it. Above the
-columns 1,867 um remain, so the stack leaves about 350 um for the middle band.
-East of the stack the band is about 800 um tall, up to the notch.
-The north edge west of the notch is 2,357 um long, and the 624 um of it east
-of the stack take ``ring_if`` and ``regs``.
+down. The channel (0.33 mm2) was sized for ``precoder`` and ``coef_mem``,
+14,360 cells or 0.22 mm2 in the release run's synthesis, which would fill
+about 65% of it before the link receiver and about 78% with it. After scan,
+the trees and repair the precoder no longer fits. In the release run 6,552
+of its 15,599 placed cells lie in the channel, 4,942 below it in the middle
+band and 4,068 west of the stack (the placement spill report), while
+``coef_mem`` and the link FIFO stay in the channel. That placement routes
+without overflow and meets timing, so the floorplan was kept (Oboe-VTX
+Design Review, finding F4). Above the columns 1,867 um remain, so the stack
+leaves about 350 um for the middle band. East of the stack the band is
+about 800 um tall, up to the notch, and its east part holds ``regs`` and
+``ring_if``. The north edge west of the notch is 2,370 um long, 627 um of it
+east of the stack, and the ring pads sit on it above the stack.
 
 Only Metal5 crosses the macros, which block Metal1 to Metal4, so the buses run
 in the channels. The precoder sends each line only its 32-bit point stream
@@ -585,9 +605,10 @@ The link data are valid 3 ns either side of each ``link_clk`` edge, which is an
 input delay of 3.0 ns minimum and 11.322 - 3.0 = 8.322 ns maximum from the
 opposite edge. The input pad's fall delay (0.83 ns against 0.14 ns rising)
 comes out of the 3 ns hold side, so the window closes only while the
-``link_clk`` insertion below its test multiplexer stays under about 1.8 ns at
-the slow corner. It is planned at 1.5 ns at most, with the capture flip-flops
-beside their pads.
+``link_clk`` insertion from the pad output to the capture flip-flops, the
+test multiplexer included, stays under about 1.8 ns at the slow corner. It
+is held to 1.5 ns, with the capture flip-flops beside their pads, and the
+release run reaches 1.181 to 1.496 ns.
 
 The output stage launches line A on the rising edge of the 50% ``sample_clk``
 and line B on its falling edge, so each bus changes every 2.5 cycles
@@ -616,13 +637,16 @@ through every chain at 25 MHz per group on the final netlist.
 ===========
 
 The level ``oboe_vtx`` is signed off by the ``signoff`` command at the slow
-(1.08 V, 125 C) and fast corners in the modes ``func``, ``shift`` and
-``capture``. The command checks the testbench on the RTL and the netlists,
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners in
+the modes ``func``, ``shift`` and ``capture``. Power, static drop and clock
+slew are judged at the typical corner. The command checks the testbench on the RTL and the netlists,
 coverage and mutants, equivalence, structure and clock-domain crossings,
 setup and hold with extracted parasitics and 5% OCV, port budgets, slew,
 capacitance and fanout, placement, routing, antennas, the grid, functional
-power and static drop, DRC and LVS. It also holds the throughput goal of
-4,000 symbols per second per line, which the workload run prints.
+power and static drop, DRC and LVS. It also holds two goals, the throughput
+of 4,000 symbols per second per line, which the workload run prints, and a
+die area of at most 16,690,000 um2, which the outline of section 9.1 meets
+with 16,688,945 um2.
 
 The project's own scripts cover the targets that the command does not measure,
 as listed below.
@@ -632,22 +656,21 @@ Target                                                                   Checked
 ======================================================================== ==================================================================
 Shift through every chain on the final netlist                           Scan chain simulation (load, capture, unload, shift-capture-shift)
 No control output unknown after reset                                    Four-state reset simulation
-Every flip-flop scanned, chains within a group                           Scan script
+Every flip-flop but the slot counter on a chain, chains within a group   Scan script
 Eight chains within 2% in length                                         Scan script
 At most 27% of scan flip-flops per shift edge                            Scan script
 Skew within a shift group at most 0.6 ns                                 Shift skew script on the final database
 Hold buffers below 10% of standard-cell area                             Hold buffer area script
 51% to 56% over the L, keep-out, pad sides, macro orientation, layers    Floorplan check, also in CI on the globally placed design
-Static drop in shift at most 1.6%                                        Shift drop script, where the command cannot run it
+Static drop in shift at most 1.6%                                        The command's shift power and drop run, and the shift drop script
 ======================================================================== ==================================================================
 
-The floorplan check, the four-state reset simulation, the scan script and the
-scan chain simulation exist. The shift skew, hold buffer area and shift drop
-scripts come with the stages after placement.
+Every script of the table runs in ``make signoff`` on the final database and
+netlist, and each passed in the release run.
 
 CI (``make ci``) runs on every landing. It runs the model's self-checks, the
 command's lock, design, bench, coverage and mutant checks on the RTL, the flow
 through global placement with its constraint, grid and floorplan checks
 (``make ci-flow``), and the command's early run on the globally placed design.
-The stages after placement are being added to the Makefile, and with them the
-whole sign-off run from a clean checkout to GDS.
+The Makefile builds every stage to the GDS, and ``make signoff`` runs the flow,
+the whole sign-off run and the project's scripts from an empty build folder.

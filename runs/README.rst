@@ -63,6 +63,8 @@ S13   ccdc859   signoff    \-        \-        \-         \-        \-     \-   
 S13b  ccdc859   signoff    0.195     0         0.068      \-        383    \-          route_8.rst
 R13   037a787   gds        \-        \-        0.073      0         0      1.646       route_9.rst
 S14   037a787   signoff    0.180     0         0.037      \-        0      \-          route_9.rst
+R14   40b7c74   gds        \-        \-        0.073      0         0      1.646       release_1.rst
+S15   40b7c74   signoff    0.180     0         0.037      \-        0      \-          release_1.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -119,7 +121,10 @@ lead trim to the last SRAM round and 037a787 for the final and GDS stages;
 its hold figure is the touch stage's own at the fast corner. S14 is the
 whole run of ``make signoff -j2`` on R13 at 037a787, the first to end
 ``SIGNOFF OPEN`` with only a 'tool:' row open, with figures as for S13b.
+R14 and S15 are the release run of 1.0: ``make signoff -j2`` at commit
+40b7c74 in a fresh clone with an empty build folder, with nothing resumed.
+Every database of R14 equals R13's, so its figures are R13's.
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff
 run --record``, which ``make signoff-full`` runs) and is never edited by
-hand; the committed copy holds the figures of S14.
+hand; the committed copy holds the figures of S15.
