@@ -67,6 +67,14 @@ $(STAMPS)/x_check.done: $(STAMPS)/x_check.hash
 	scripts/x_check.sh | tee $(SIGNOFF_WORK)/x_check.log
 	cp $< $@
 
+# ---------------------------------------------------------------- kept memory pins
+$(eval $(call stage_hash,memory_reset,scripts/check_memory_reset.py $(RTL_FILES),,build/memory_pins/rtl.json))
+
+$(STAMPS)/memory_reset.done: $(STAMPS)/memory_reset.hash
+	mkdir -p $(SIGNOFF_WORK)
+	python3 scripts/check_memory_reset.py | tee $(SIGNOFF_WORK)/memory_reset.log
+	cp $< $@
+
 # ---------------------------------------------------------------- floorplan check
 # Utilization is judged at global placement, where its band is defined
 $(eval $(call stage_hash,check_floorplan_final,scripts/check_floorplan.py \
@@ -89,8 +97,9 @@ $(STAMPS)/check_top_layer_final.done: $(STAMPS)/check_top_layer_final.hash
 	  | tee $(REPORTS)/check_top_layer_final.txt
 	cp $< $@
 
-.PHONY: x-check check-floorplan-final check-top-layer-final
+.PHONY: x-check memory-reset check-floorplan-final check-top-layer-final
 x-check: $(STAMPS)/x_check.done
+memory-reset: $(STAMPS)/memory_reset.done
 check-floorplan-final: $(STAMPS)/check_floorplan_final.done
 check-top-layer-final: $(STAMPS)/check_top_layer_final.done
 
@@ -122,14 +131,15 @@ signoff-shift: $(STAMPS)/signoff_shift.done
 # ---------------------------------------------------------------- sign-off
 # The whole run comes first, so that with make -j2 the project's checks run
 # beside it one at a time instead of after its hour and a half
-SIGNOFF_CHECKS  := signoff_full x_check check_scan check_floorplan_final check_top_layer_final check_clocks_final \
+SIGNOFF_CHECKS  := signoff_full x_check memory_reset check_scan check_floorplan_final check_top_layer_final check_clocks_final \
                    check_hold_final chain_sim check_shift_ir_final signoff_shift
-SIGNOFF_RTL     := x_check
+SIGNOFF_RTL     := x_check memory_reset
 SIGNOFF_VARS    := CHECK_STAGE=final SCAN_SIM_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_ODB=$(FINAL_ODB)
 SIGNOFF_FLAGS   := --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_VARS)
 
 SIGNOFF_LOG.flow                  := $(LOGS)
 SIGNOFF_LOG.x_check               := $(SIGNOFF_WORK)/x_check.log
+SIGNOFF_LOG.memory_reset          := $(SIGNOFF_WORK)/memory_reset.log
 SIGNOFF_LOG.check_scan            := $(REPORTS)/check_scan.txt
 SIGNOFF_LOG.check_floorplan_final := $(REPORTS)/check_floorplan_final.txt
 SIGNOFF_LOG.check_top_layer_final := $(REPORTS)/check_top_layer_final.txt

@@ -105,12 +105,20 @@ module coef_update (
   assign emit_line  = {4{emit}} & (4'b0001 << run_line);
   assign emit_taken = emit_line & ~(hold_valid & ~writing);
 
+  // hold_valid is the banks' write enable, so it is cleared at a clock edge
+  // only and a reset never cuts a row write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 4'd0;
+    end else begin
+      hold_valid <= (hold_valid & ~writing) | emit_taken;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid     <= 4'd0;
       update_overrun <= 1'b0;
     end else begin
-      hold_valid     <= (hold_valid & ~writing) | emit_taken;
       update_overrun <= |(emit_line & ~emit_taken);
     end
   end

@@ -383,15 +383,23 @@ module fft_seq (
   logic [TAG_STAGES-1:0][3:0] tag;
   logic [1:0]                 fetch_delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The table's enable and address are cleared at a clock edge only, so a
+  // reset never moves them inside a ring write's cycle
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       eng_tw_en   <= 1'b0;
       eng_tw_addr <= 9'd0;
-      tag         <= '0;
-      fetch_delay <= '0;
     end else begin
       eng_tw_en   <= running & fetch_valid & first_use & ~exact;
       eng_tw_addr <= row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag         <= '0;
+      fetch_delay <= '0;
+    end else begin
       tag         <= {tag[TAG_STAGES-2:0], angle[11:10], swap, exact};
       fetch_delay <= {fetch_delay[0], eng_tw_en};
     end

@@ -411,12 +411,27 @@ module precoder #(
   assign rd_data[2] = rd_data2;
   assign rd_data[3] = rd_data3;
 
+  // rd_en and rd_addr drive the banks' pins, so they are cleared only at a
+  // clock edge. An asynchronous clear inside a cycle could cut a write to a
+  // row that rst_n keeps.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      rd_en   <= 1'b0;
+      rd_addr <= 11'd0;
+    end else begin
+      rd_en <= read_coef | read_pilot;
+      if (read_pilot) begin
+        rd_addr <= {6'd0, tone_q[9:5]};
+      end else if (read_coef) begin
+        rd_addr <= sequence_start ? first_of[first_band] : tone_q;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      rd_en         <= 1'b0;
       rd_pilot      <= 1'b0;
       rd_sync       <= 1'b0;
-      rd_addr       <= 11'd0;
       read_pending  <= 1'b0;
       pending_pilot <= 1'b0;
       pending_sync  <= 1'b0;
@@ -424,7 +439,6 @@ module precoder #(
       due_pilot     <= 1'b0;
       due_sync      <= 1'b0;
     end else begin
-      rd_en         <= read_coef | read_pilot;
       rd_pilot      <= read_pilot;
       rd_sync       <= generating & ~symbol_start;
       read_pending  <= rd_en;
@@ -433,11 +447,6 @@ module precoder #(
       due_coef      <= read_pending & ~pending_pilot;
       due_pilot     <= read_pending & pending_pilot;
       due_sync      <= pending_sync & ~symbol_start;
-      if (read_pilot) begin
-        rd_addr <= {6'd0, tone_q[9:5]};
-      end else if (read_coef) begin
-        rd_addr <= sequence_start ? first_of[first_band] : tone_q;
-      end
     end
   end
 

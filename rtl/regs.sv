@@ -319,7 +319,9 @@ module regs (
   // Twiddle window
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
+  // These drive the table's pins, so rst_n clears them at a clock edge only.
+  // A request still pending at a reset keeps config_clk running through it.
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       tw_req   <= 1'b0;
       tw_we    <= 1'b0;

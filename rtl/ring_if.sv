@@ -41,6 +41,7 @@ module ring_if (
   // Bit slot s of a frame is sampled on the s-th rising edge with ring_frame
   // high (s from 0). A read loads word w into the output register on slot
   // 31 + 32w, so its MSB is on ring_out for slot 32 + 32w.
+  logic        frame_armed;
   logic        in_command;
   logic        write_frame;
   logic [4:0]  bit_count;
@@ -61,32 +62,39 @@ module ring_if (
   assign issue_read   = idle && ((command_end && !shift_in[14]) || (word_end && !write_frame));
   assign issue_write  = idle && word_end && write_frame;
 
+  // A frame already in progress at the release is ignored. Decoding starts
+  // only once ring_frame has been sampled low, so its remaining bits cannot
+  // be taken as a new command.
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_armed <= 1'b0;
       in_command  <= 1'b1;
       write_frame <= 1'b0;
       bit_count   <= 5'd0;
       next_addr   <= 15'd0;
       shift_out   <= 32'd0;
     end else if (!ring_frame) begin
-      in_command <= 1'b1;
-      bit_count  <= 5'd0;
-      shift_out  <= 32'd0;
-    end else if (command_end) begin
-      in_command  <= 1'b0;
-      write_frame <= shift_in[14];
-      bit_count   <= shift_in[14] ? 5'd0 : 5'd16;
-      next_addr   <= shift_in[14] ? command_addr : command_addr + 15'd1;
-    end else begin
-      bit_count <= bit_count + 5'd1;
-      if (word_end) begin
-        next_addr <= next_addr + 15'd1;
-      end
-      // a word not back in time goes out as zeros
-      if (word_end && !write_frame) begin
-        shift_out <= idle ? ack_rdata : 32'd0;
+      frame_armed <= 1'b1;
+      in_command  <= 1'b1;
+      bit_count   <= 5'd0;
+      shift_out   <= 32'd0;
+    end else if (frame_armed) begin
+      if (command_end) begin
+        in_command  <= 1'b0;
+        write_frame <= shift_in[14];
+        bit_count   <= shift_in[14] ? 5'd0 : 5'd16;
+        next_addr   <= shift_in[14] ? command_addr : command_addr + 15'd1;
       end else begin
-        shift_out <= {shift_out[30:0], 1'b0};
+        bit_count <= bit_count + 5'd1;
+        if (word_end) begin
+          next_addr <= next_addr + 15'd1;
+        end
+        // a word not back in time goes out as zeros
+        if (word_end && !write_frame) begin
+          shift_out <= idle ? ack_rdata : 32'd0;
+        end else begin
+          shift_out <= {shift_out[30:0], 1'b0};
+        end
       end
     end
   end

@@ -30,7 +30,10 @@ module sym_timer (
   logic strobe_previous;
   logic strobe_rise;
 
-  sync_2ff #(.WIDTH(1)) u_strobe_sync (
+  // The synchronizer and the previous level reset high, so a strobe that is
+  // already high at the release is not taken as a rising edge. A strobe must
+  // be sampled low after the release before its next rise counts.
+  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_strobe_sync (
     .clk   (clk),
     .rst_n (rst_core_n),
     .d     (sym_strobe),
@@ -39,7 +42,7 @@ module sym_timer (
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      strobe_previous <= 1'b0;
+      strobe_previous <= 1'b1;
     end else begin
       strobe_previous <= strobe_synced;
     end

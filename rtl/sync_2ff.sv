@@ -4,7 +4,8 @@
 
 module sync_2ff #(
   parameter int WIDTH        = 1,
-  parameter bit FALLING_EDGE = 1'b0
+  parameter bit FALLING_EDGE = 1'b0,
+  parameter bit RESET_VALUE  = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,8 +19,8 @@ module sync_2ff #(
   if (FALLING_EDGE) begin : gen_falling
     always_ff @(negedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        meta   <= '0;
-        stable <= '0;
+        meta   <= {WIDTH{RESET_VALUE}};
+        stable <= {WIDTH{RESET_VALUE}};
       end else begin
         meta   <= d;
         stable <= meta;
@@ -28,8 +29,8 @@ module sync_2ff #(
   end else begin : gen_rising
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        meta   <= '0;
-        stable <= '0;
+        meta   <= {WIDTH{RESET_VALUE}};
+        stable <= {WIDTH{RESET_VALUE}};
       end else begin
         meta   <= d;
         stable <= meta;

@@ -31,17 +31,24 @@ module twiddle_mem (
   // reset, so a request made while the core is in reset is still
   // acknowledged. Such a request leaves the table untouched and reads as
   // zero.
+  logic       core_running;
   logic       ring_start;
   logic       ring_go;
   logic       ring_skip;
   logic [1:0] ring_busy;
   logic [1:0] ring_void;
 
-  assign ring_start = tw_req & ~(|ring_busy);
-  assign ring_go    = ring_start & rst_n & ~eng_tw_en;
-  assign ring_skip  = ring_start & ~rst_n;
+  // The core reset reaches the table's pins through a register, and the
+  // handshake is cleared at a clock edge, so a reset never cuts an access
+  always_ff @(posedge clk) begin
+    core_running <= rst_n;
+  end
 
-  always_ff @(posedge clk or negedge rst_regs_n) begin
+  assign ring_start = tw_req & ~(|ring_busy);
+  assign ring_go    = ring_start & core_running & ~eng_tw_en;
+  assign ring_skip  = ring_start & ~core_running;
+
+  always_ff @(posedge clk) begin
     if (!rst_regs_n) begin
       ring_busy <= 2'b00;
       ring_void <= 2'b00;

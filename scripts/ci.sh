@@ -46,6 +46,7 @@ SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
 PLACED_ODB=${PLACED_ODB:-build/flow/results/ihp-sg13g2/oboe_vtx/base/3_3_place_gp.odb}
 
 step model python3 -m pytest -q tests
+step memory_reset python3 scripts/check_memory_reset.py
 step signoff_function signoff_only
 step flow make ci-flow
 step signoff_early signoff_early
