@@ -38,12 +38,20 @@ module oboe_vtx_tb;
   localparam int          HOLD_ENTER       = 40;
   localparam int          HOLD_LEAVE       = 15200;
   localparam int          LAST_CYCLE       = 2147483647;
+  localparam int          STROBE_HOLD      = 3000;
+  localparam int          FRAME_CUT        = 100;
+  localparam int          FRAME_HOLD       = 300;
+  localparam int          RING_SLOW_HALF   = 50000;
   localparam logic [14:0] ADDR_CONTROL     = 15'h0001;
   localparam logic [14:0] ADDR_STATUS      = 15'h0002;
   localparam logic [14:0] ADDR_ID          = 15'h0000;
+  localparam logic [14:0] ADDR_GAIN        = 15'h0004;
   localparam logic [14:0] ADDR_COMMIT      = 15'h0005;
   localparam logic [14:0] ADDR_BAND0       = 15'h0010;
   localparam logic [31:0] CHIP_ID          = 32'h4F425658;
+  localparam logic [31:0] GAIN_RESET       = 32'h00001000;
+  localparam logic [31:0] STATUS_CLEAR     = 32'h0000007F;
+  localparam logic [31:0] STATUS_REALIGN   = 32'h00000008;
 
   // ---------------------------------------------------------------- pins
   logic        clk        = 1'b0;
@@ -1468,6 +1476,155 @@ module oboe_vtx_tb;
     $display("capture hold: %0d samples repeat those of two periods before", HOLD_SAMPLES);
   endtask
 
+  // ---------------------------------------------------------------- levels across a reset
+  // A strobe or a frame that is already high when a reset ends is a level
+  // and must not act as an edge. These phases run after the checks of the
+  // reset_chip, reset_core and ring runs have passed.
+  int out_clk_rises [0:1] = '{0, 0};
+
+  always @(posedge out_clk0) out_clk_rises[0]++;
+  always @(posedge out_clk1) out_clk_rises[1]++;
+
+  task automatic strobe_after(input int cycles, input logic level);
+    repeat (cycles)
+      @(posedge clk);
+    event_delay();
+    sym_strobe = level;
+  endtask
+
+  task automatic control_fill(input logic [31:0] value);
+    control_write_started(value);
+    ring_fill(ADDR_CONTROL, 1, value);
+    control_write_done(value);
+  endtask
+
+  // same margin as settle_then
+  task automatic control_settle();
+    repeat (8)
+      @(posedge ring_clk);
+    repeat (16)
+      @(posedge clk);
+  endtask
+
+  task automatic pin_reset(input int cycles);
+    disturb_until = LAST_CYCLE;
+    chip_reset(cycles);
+    disturb_until = cycle + 16;
+  endtask
+
+  task automatic status_expect(input string phase, input logic [31:0] mask, input logic [31:0] wanted);
+    ring_read_frame(ADDR_STATUS, 1);
+    if ((read_words[0] & mask) !== wanted)
+      fail($sformatf("%s: STATUS reads %08h, expected %08h in bits %08h", phase, read_words[0], wanted, mask));
+    $display("%s: STATUS %08h", phase, read_words[0]);
+  endtask
+
+  // strobe rising after rst_n
+  task automatic strobe_after_pin_reset();
+    $display("reset edge: rst_n low for 64 cycles, sym_strobe rises 8 cycles after the release");
+    pin_reset(64);
+    strobe_after(8, 1'b1);
+    strobe_after(8, 1'b0);
+    repeat (200)
+      @(posedge clk);
+    status_expect("strobe rising after rst_n", STATUS_REALIGN, STATUS_REALIGN);
+  endtask
+
+  // strobe rising during rst_n
+  task automatic strobe_across_pin_reset();
+    $display("reset edge: sym_strobe rises 32 cycles into a 64-cycle rst_n pulse and falls %0d cycles after the release",
+             STROBE_HOLD);
+    fork
+      pin_reset(64);
+      strobe_after(32, 1'b1);
+    join
+    strobe_after(STROBE_HOLD, 1'b0);
+    repeat (64)
+      @(posedge clk);
+    status_expect("strobe held across rst_n", '1, 32'd0);
+  endtask
+
+  // The core soft reset keeps STATUS, so STATUS is cleared while the reset
+  // is applied.
+  task automatic strobe_after_core_reset();
+    $display("reset edge: core soft reset, sym_strobe rises 4 cycles after CONTROL = 0 has taken effect");
+    control_fill(32'd1);
+    control_settle();
+    ring_fill(ADDR_STATUS, 1, STATUS_CLEAR);
+    control_fill(32'd0);
+    control_settle();
+    strobe_after(4, 1'b1);
+    strobe_after(8, 1'b0);
+    repeat (200)
+      @(posedge clk);
+    status_expect("strobe rising after the core soft reset", STATUS_REALIGN, STATUS_REALIGN);
+  endtask
+
+  // strobe rising during the core soft reset
+  task automatic strobe_across_core_reset();
+    $display("reset edge: sym_strobe rises 50 cycles after CONTROL = 1 and falls %0d cycles after CONTROL = 0",
+             STROBE_HOLD);
+    control_fill(32'd1);
+    strobe_after(50, 1'b1);
+    ring_fill(ADDR_STATUS, 1, STATUS_CLEAR);
+    control_fill(32'd0);
+    control_settle();
+    strobe_after(STROBE_HOLD, 1'b0);
+    repeat (64)
+      @(posedge clk);
+    status_expect("strobe held across the core soft reset", '1, 32'd0);
+  endtask
+
+  // Decoded from the release, the rest of this frame would be a write of
+  // all ones from 0x7FFF upward, over CONTROL and GAIN.
+  task automatic frame_across_pin_reset();
+    logic [31:0] control;
+    logic [31:0] gain;
+    int          rises [0:1];
+
+    $display("reset edge: ring_clk at 10 MHz, all-ones write frame to 0x7FFF, rst_n low for 20 cycles after %0d slots, frame held %0d slots after the release",
+             FRAME_CUT, FRAME_HOLD);
+    @(negedge ring_clk);
+    ring_half_ps = RING_SLOW_HALF;
+    repeat (2)
+      @(negedge ring_clk);
+
+    disturb_until = LAST_CYCLE;
+    ring_busy = 1'b1;
+    ring_frame_start();
+    for (int slot = 0; slot < FRAME_CUT; slot++) begin
+      ring_quiet_slot(1'b1, "a frame cut by rst_n");
+      @(negedge ring_clk);
+    end
+    chip_reset(20);
+    for (int slot = 0; slot < FRAME_HOLD; slot++) begin
+      @(negedge ring_clk);
+      ring_quiet_slot(1'b1, "a frame held across rst_n");
+    end
+    @(negedge ring_clk);
+    ring_frame_end();
+    ring_busy = 1'b0;
+
+    ring_read_frame(ADDR_CONTROL, 1);
+    control = read_words[0];
+    ring_read_frame(ADDR_GAIN, 1);
+    gain = read_words[0];
+    rises = out_clk_rises;
+    repeat (100)
+      @(posedge clk);
+    for (int bus = 0; bus < 2; bus++)
+      rises[bus] = out_clk_rises[bus] - rises[bus];
+    if (control !== 32'd0 || gain !== GAIN_RESET || rises[0] < 19 || rises[1] < 19)
+      fail($sformatf("frame held across rst_n: CONTROL %08h, GAIN %08h, %0d and %0d out_clk0/1 rising edges in 100 cycles; expected 0, %08h and 20",
+                     control, gain, rises[0], rises[1], GAIN_RESET));
+    $display("frame held across rst_n: CONTROL %08h, GAIN %08h, %0d and %0d out_clk0/1 rising edges in 100 cycles",
+             control, gain, rises[0], rises[1]);
+    disturb_until = cycle + 16;
+    ring_half_ps = int'(params[3]);
+    repeat (100)
+      @(posedge clk);
+  endtask
+
   // ---------------------------------------------------------------- watchdog
   initial begin : watchdog
     real limit_ns;
@@ -1571,6 +1728,21 @@ module oboe_vtx_tb;
       if (min_rate < 4000.0)
         fail($sformatf("workload gives %0.3f symbols per second per line, at least 4000 required", min_rate));
     end
+
+    // levels across a reset
+    case (test_name)
+      "reset_chip": begin
+        strobe_after_pin_reset();
+        strobe_across_pin_reset();
+      end
+      "reset_core": begin
+        strobe_after_core_reset();
+        strobe_across_core_reset();
+      end
+      "ring":
+        frame_across_pin_reset();
+      default: ;
+    endcase
 
     $display("BENCH PASS");
     $finish;
