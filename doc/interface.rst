@@ -40,11 +40,14 @@ Port                  Dir Width Side Function and timing
 ``out_clk1``          out 1     S    Forwarded sample clock of bus 1
 ``out_data1[13:0]``   out 14    S    Lines 2 and 3 on ``out_clk1``, timed as ``out_data0``
 ``clk``               in  1     N    Core clock, 88.32 MHz (tester clock in test mode)
-``rst_n``             in  1     N    Asynchronous reset, active low
-``sym_strobe``        in  1     N    Symbol strobe, asynchronous, high for at least four ``clk`` cycles
+``rst_n``             in  1     N    Asynchronous reset, active low, held low for at least one ``clk``
+                                     cycle
+``sym_strobe``        in  1     N    Symbol strobe, asynchronous, high, and low between strobes, for at
+                                     least four ``clk`` cycles each
 ``test_mode``         in  1     N    Static, low in operation
 ``scan_en``           in  1     N    Static within a scan pattern, low in operation
-``ring_clk``          in  1     N    Register ring clock, at most 10 MHz, asynchronous to ``clk``
+``ring_clk``          in  1     N    Register ring clock, at most 10 MHz, duty cycle 25% to 75%,
+                                     asynchronous to ``clk``
 ``ring_frame``        in  1     N    Frame, sampled on ``ring_clk`` rising, valid 40 ns after the edge
 ``ring_in``           in  1     N    Serial data in, timed as ``ring_frame``
 ``ring_out``          out 1     N    Serial data out, launched on ``ring_clk`` rising, valid from
@@ -78,7 +81,8 @@ The words pass an asynchronous FIFO of eight entries into the core. An entry
 holds the two words of one ``link_clk`` cycle, and a cycle with two idle words
 takes no entry. The core takes at most one non-idle word per ``clk`` cycle.
 The link and core rates are nominally equal, and idle words absorb any
-difference between them. Words that arrive while the FIFO is full are dropped
+difference between them. ``link_clk`` must lie within 180 ppm of half the
+``clk`` frequency. Words that arrive while the FIFO is full are dropped
 and set ``fifo_overflow``.
 
 3.2 Point words and bursts
@@ -189,8 +193,9 @@ others are data symbols. After the core leaves reset the position is 0. A
 write to SUPERFRAME sets the position of the symbol that starts at the next
 boundary.
 
-On a sync symbol the precoder generates the active tones itself, starting at
-symbol cycle 64, and uses each line's pilot point as its input (section 7.2).
+On a sync symbol the precoder generates the active tones itself, one every
+four cycles from symbol cycle 64, and uses each line's pilot point as its
+input (section 7.2).
 
 5 Output Buses
 ==============
@@ -208,9 +213,9 @@ edge of ``out_clk0`` or ``out_clk1`` and line B on the falling edge, with
 17.0 ns of setup and 11.3 ns of hold by design. The margins at the pins of
 the built chip are given in the Oboe-VTX Integration Notes, section 5.
 
-Sample n of each line leaves at a fixed latency after symbol cycle 5n. The
-figures are given in the Oboe-VTX Specification, section 2.3, and a testbench
-aligns on the data.
+Line A of sample n is launched 16 ``clk`` cycles after the start of symbol
+cycle 5n, so the ``out_clk`` rising edge that captures it follows 17.5 cycles
+after.
 
 6 Register Ring
 ===============
@@ -230,17 +235,21 @@ and a word left incomplete when ``ring_frame`` falls is discarded.
 
 In a read frame, bits 16 to 31 are the turnaround, during which ``ring_out``
 is low. Bits 32+32i to 63+32i carry word i from the address plus i, MSB first,
-for as long as ``ring_frame`` stays high. The chip launches each bit of
-``ring_out`` on the rising edge before the one at which it is sampled, and
-``ring_out`` is low outside read data. Addresses wrap within 15 bits.
+for as long as ``ring_frame`` stays high. Word i is sampled in the core at a
+free moment between the command's last bit and the launch of the word's first
+bit. The chip launches each bit of ``ring_out`` on the rising edge before the
+one at which it is sampled, and ``ring_out`` is low outside read data. After
+the last data bit, ``ring_out`` may carry one more bit until the edge at which
+``ring_frame`` is sampled low. Addresses wrap within 15 bits.
 
 ``ring_clk`` must not run faster than 10 MHz. A read word that has not
 returned from the core when its first bit is due goes out as zeros, and at
 10 MHz every read returns in time. ``ring_frame`` must be low for at least two
 ``ring_clk`` cycles between frames. A frame with fewer than 16 command bits is
-ignored. Every write has taken effect before the next frame's command ends, so
-a read returns the result of all earlier writes. Loading the 512 twiddle rows
-in one frame takes 16,400 ``ring_clk`` cycles.
+ignored. Every write takes effect within 18 ``ring_clk`` cycles after its last
+bit, whether or not a frame follows, so a read returns the result of all
+earlier writes. Loading the 512 twiddle rows in one frame takes 16,400
+``ring_clk`` cycles.
 
 6.2 Registers
 -------------
@@ -259,6 +268,8 @@ Address          Name          Access  Reset        Fields
 0x0004           GAIN          RW      0x1000       [15:0] output gain, unsigned Q4.12
 0x0005           BAND_COMMIT   RW      0            Write (any value): commit the shadow band table. Read
                                                     [10:0]: active tone count of the current symbol.
+                                                    During a core reset it reads the count of the table
+                                                    that the first symbol after the release will use.
 0x0010-0x0017    BAND0-BAND7   RW      0            [31] enable, [26:16] last tone, [10:0] first tone
                                                     (shadow table)
 0x1000-0x11FF    TWIDDLE       RW      not reset    Row r: [31:16] cosine, [15:0] sine (section 7.4)
@@ -301,7 +312,8 @@ it as follows:
 * the enabled bands hold at most 1,760 tones in total.
 
 If the check passes, the shadow table is copied to the active table, which
-takes effect at the next boundary. If it fails, the active table is kept and
+takes effect at the next boundary. If it fails, the active table is kept, a
+passed commit that still waits for its boundary stays in place, and
 ``band_reject`` is set. A tone is active when it lies in an enabled band of the
 active table. After ``rst_n`` the active table is empty, so every symbol is
 sent as zeros until a table is committed.
@@ -435,22 +447,27 @@ before stream index 336, the tail that the next symbol uses is not specified.
 The chip has one reset pin and two soft resets in the CONTROL register. Their
 effect on each domain is listed below.
 
-============================ ==================================== ============================== ====================================
-Reset                        Resets                               Keeps                          Ports while asserted
-============================ ==================================== ============================== ====================================
-``rst_n``                    Everything                           Memory contents                Outputs zero, forwarded clocks low,
-                                                                                                 link words and ring frames ignored
-Core soft reset (CONTROL[0]) Timer, superframe position and       Registers, band tables,        Outputs zero, forwarded clocks low,
-                             pending load, precoder (burst, run,  STATUS, ring, link capture     link words dropped, strobe ignored,
-                             holding registers), transform and    data, memory contents          TWIDDLE reads 0 and writes are
-                             buffer valid bits, streamer tail,                                   ignored
-                             output registers, both sides of the
-                             link FIFO, link capture control
-                             bits
-Link soft reset (CONTROL[1]) Link capture, both sides of the link Everything else, including an  Link words dropped
-                             FIFO                                 open burst or run in the
-                                                                  precoder
-============================ ==================================== ============================== ====================================
+============================ ==================================== ==================================== ====================================
+Reset                        Resets                               Keeps                                Ports while asserted
+============================ ==================================== ==================================== ====================================
+``rst_n``                    Everything                           Coefficient banks and twiddle table  Outputs zero, forwarded clocks low,
+                                                                                                       link words and ring frames ignored
+Core soft reset (CONTROL[0]) Timer, superframe position and       Registers, band tables, STATUS,      Outputs zero, forwarded clocks low,
+                             pending load, precoder (burst, run,  ring, link capture data,             link words dropped, strobe ignored,
+                             holding registers), transform and    coefficient banks and twiddle        TWIDDLE reads 0 and writes are
+                             buffer valid bits, streamer tail,    table, a passed band commit that     ignored
+                             output registers, both sides of the  waits for its boundary, which
+                             link FIFO, link capture control      applies from the first symbol after
+                             bits                                 the release
+Link soft reset (CONTROL[1]) Link capture, both sides of the link Everything else, including an open   Link words dropped
+                             FIFO                                 burst or run in the precoder
+============================ ==================================== ==================================== ====================================
+
+A falling ``rst_n`` or core soft reset never starts, changes or cuts an access
+to the coefficient banks or the twiddle table between two clock edges, so
+their contents survive a reset at any moment. The line buffers hold only the
+symbols in flight, and these resets drop them by clearing the transform and
+buffer valid bits, so no symbol from before the reset is streamed.
 
 No port accepts a transfer while the logic behind it is in reset. A link word
 is accepted only when both sides of the FIFO have left reset, which happens
@@ -463,11 +480,16 @@ after ``ring_frame`` has been sampled low.
 
 After the core leaves reset the timer starts at a boundary, the first symbol
 period streams zeros, and the outputs stay zero until data is streamed. The
-first strobe realigns the timer and sets ``strobe_realign`` unless it happens
-to fall inside the window. If that realignment ends a symbol whose transform
-is still running, ``transform_late`` is set too. This can happen even after
-``rst_n``, while the band table is empty, because a symbol without active
-tones transforms zeros (section 9).
+core leaves reset at the second or third ``clk`` rising edge after ``rst_n``
+rises or the core soft-reset bit takes effect as 0, and the cycle that follows
+is symbol cycle 0. A ``sym_strobe`` that is already high when ``rst_n`` or the
+core soft reset is released is not a rising edge. The strobe counts again at
+its next rising edge after it has been sampled low. The first strobe realigns
+the timer and sets ``strobe_realign`` unless it happens to fall inside the
+window. If that realignment ends a symbol whose transform is still running,
+``transform_late`` is set too. This can happen even after ``rst_n``, while
+the band table is empty, because a symbol without active tones transforms
+zeros (section 9).
 
 A link reset loses the words held in the FIFO. A burst that was open continues
 with the words that follow, so it completes with misplaced points or is
@@ -488,8 +510,10 @@ Coefficient read and update write on one bank  They never share a cycle. The pre
                                                waits in its line's holding register. A coefficient word that finds the
                                                register still full is dropped and sets ``update_overrun``, which the link
                                                rate cannot cause.
-Update of a row that a burst uses              The tone uses the row as it is in its read cycle, so the order of the two is
-                                               free.
+Update of a row that a burst uses              The tone uses the row as it is in its read cycle. A tone's rows are read when
+                                               its line 0 point word reaches the precoder, so an update whose last payload
+                                               word comes 16 or more words before that point word on the link is used, and
+                                               one after the tone's fourth point word is not. In between the order is free.
 Twiddle read by the engine and ring access     The engine goes first and the ring access waits for a free cycle, at most
                                                three cycles. A write during a transform applies from its write cycle, so
                                                that symbol can use both values.
@@ -502,6 +526,10 @@ Burst open at symbol cycle 7,120               The burst is abandoned, also on a
                                                has not started. Its later words are dropped with ``point_drop`` up to the
                                                next boundary, ``burst_late`` is set and the symbol is sent as zeros. A
                                                burst whose last word reaches the precoder before cycle 7,120 is complete.
+                                               A burst whose last word is at the pins by symbol cycle 7,100 is complete,
+                                               and one whose last word arrives after 7,120 is abandoned. In between the
+                                               outcome is free. An abandoned burst's symbol runs no transform, so an early
+                                               boundary sets no ``transform_late`` for it.
 Boundary with a burst still open               This happens only after a realignment, which ``strobe_realign`` reports. The
                                                burst ends without a status bit of its own and the symbol is sent as zeros.
 Strobe inside the window (-4 <= d <= 4)        The timer is kept and no status bit is set.
@@ -520,7 +548,7 @@ Point word outside a burst                     The word is dropped and ``point_d
 Run words during a burst                       The updates are written in the cycles between precoder reads.
 Status event and W1C clear in one cycle        The bit stays set.
 GAIN write                                     The new gain applies from a sample a few cycles after the write reaches the
-                                               core.
+                                               core. The lines need not switch at the same sample.
 ============================================== ============================================================================
 
 10 Test Mode

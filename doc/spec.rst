@@ -37,12 +37,40 @@ recorded with that reason in the next table.
 
 .. table:: RTL changes after the freeze
 
-   =============  ==========================================  ==========================================
-   Unit           Change                                      Reason
-   =============  ==========================================  ==========================================
-   ``link_rx``    The link capture registers keep their       Capture-mode hold of -5.557 ns at their
-                  value in test mode                          D pins in the second sign-off run (S2)
-   =============  ==========================================  ==========================================
+   ===============  ==========================================  ==========================================
+   Unit             Change                                      Reason
+   ===============  ==========================================  ==========================================
+   ``link_rx``      The link capture registers keep their       Capture-mode hold of -5.557 ns at their
+                    value in test mode                          D pins in the second sign-off run (S2)
+   ``fft_line``     Line, bank and operand clock gates of       Functional power (section 12)
+                    release 1.1 (section 12.3)
+   ``precoder``     Datapath, lane and collect clock gates of   Functional power (section 12)
+                    release 1.1
+   ``coef_update``  A clock gate on each holding register of    Functional power (section 12)
+                    release 1.1
+   ``regs``         The configuration clock gate of release     Functional power (section 12)
+                    1.1
+   ``out_stream``   Word and result clock gates of each lane    Functional power (section 12)
+                    of release 1.1
+   ``sym_timer``    The strobe synchronizer and the previous    A strobe high across a reset release
+                    level reset high                            taken as a rising edge, setting
+                                                                ``strobe_realign``
+   ``ring_if``      The frame decoder stays idle after          The rest of a frame cut by ``rst_n``
+                    ``rst_n`` until ``ring_frame`` is sampled   decoded as a new command, which could
+                    low                                         write any register
+   ``precoder``     ``rd_en`` and ``rd_addr`` cleared           An asynchronous clear inside a cycle
+                    synchronously                               could cut or corrupt a write to a row
+                                                                that ``rst_n`` keeps, found by
+                                                                ``scripts/check_memory_reset.py``
+   ``coef_update``  ``hold_valid`` cleared synchronously        As for ``precoder`` above
+   ``fft_seq``      ``eng_tw_en`` and ``eng_tw_addr`` cleared   As for ``precoder`` above
+                    synchronously
+   ``regs``         ``tw_req``, ``tw_we``, ``tw_addr`` and      As for ``precoder`` above
+                    ``tw_wdata`` cleared synchronously
+   ``twiddle_mem``  Ring handshake cleared synchronously, and   As for ``precoder`` above
+                    the core-reset gate of the table
+                    registered
+   ===============  ==========================================  ==========================================
 
 2 Units
 =======
@@ -134,15 +162,15 @@ are small. They average 15.5 um2, against the 28.4 um2 assumed in the plan.
 2.3 Latencies
 -------------
 
-The latencies of the RTL of commit 3b8eac7 are listed below, in ``clk``
-cycles. They were not measured again on the frozen RTL, whose later changes
-touch scan, resets and the link capture registers only.
+The latencies of the RTL of commit aeb923a are listed below, in ``clk``
+cycles, as measured by a probe of internal signals in the testbench's ten
+functional runs.
 
 =============================================================== =====================
 Path                                                            Cycles
 =============================================================== =====================
 ``sym_strobe`` pin edge to detection                            2
-Link pins to the precoder                                       about 5
+Link pins to the precoder                                       4 to 5
 Fourth point word of a tone to ``pc_write``                     9
 ``burst_done`` to the end of the transform                      14,451
 Symbol cycle 5n to line A of sample n (``sample_clk`` rising)   16
@@ -153,9 +181,11 @@ Data change to the ``out_clk`` edge that follows it             1.5
 The transform runs three passes of 2,062 cycles (pair combining, the radix-4
 pass of stride 512 and the radix-2 pass) and four radix-4 passes of 2,066
 cycles. Each pass is 2,048 cycles of buffer access and a drain of 14 or 18
-cycles. The strobe figure holds when the first synchronizer flip-flop takes
-the new level at the first edge, and the Interface Specification allows one
-cycle more.
+cycles. The link figure is 4 for a word that follows an idle word in the same
+``link_clk`` cycle and 5 for the others, with the ``link_clk`` edges 0.2
+cycles after the ``clk`` rising edges, as the testbench drives them. The
+strobe figure holds when the first synchronizer flip-flop takes the new level
+at the first edge, and the Interface Specification allows one cycle more.
 
 3 Memories
 ==========
@@ -755,6 +785,12 @@ Gate                                                       Clock    Enable      
 On a run of the gated design to the ECO (R15), the command's power check
 reads 80.0 mW, against 137.2 mW for release 1.0. It is an estimate of the
 release's figure, since the database lacks the last flow stages.
+
+Inside each line the four bank registers and the operand sets have gates
+of their own (``gen_bank[0..3].u_bank_gate`` and ``u_operand_gate``), since
+they load in about one cycle in nine of a pass. Their enables are
+``line_active`` and the registered load flags, and their saving is not
+estimated apart from the line gate's.
 
 The precoder's datapath has five gates with one enable, so that the scan
 step can balance the shift groups by moving whole gates (section 12.4).
