@@ -48,6 +48,7 @@ module oboe_vtx_tb;
   localparam logic [14:0] ADDR_GAIN        = 15'h0004;
   localparam logic [14:0] ADDR_COMMIT      = 15'h0005;
   localparam logic [14:0] ADDR_BAND0       = 15'h0010;
+  localparam logic [14:0] ADDR_TWIDDLE_ROW = 15'h1100;
   localparam logic [31:0] CHIP_ID          = 32'h4F425658;
   localparam logic [31:0] GAIN_RESET       = 32'h00001000;
   localparam logic [31:0] STATUS_CLEAR     = 32'h0000007F;
@@ -1625,6 +1626,67 @@ module oboe_vtx_tb;
       @(posedge clk);
   endtask
 
+  // last value the run's ring files write to an address
+  task automatic configured_word(input logic [14:0] address, output logic [31:0] value);
+    bit found;
+    found = 1'b0;
+    for (int i = 0; i < ring_count; i++)
+      if (ring_mem[i][63:56] == 8'd1 && ring_mem[i][46:32] == address) begin
+        value = ring_mem[i][31:0];
+        found = 1'b1;
+      end
+    for (int i = 0; i < mid_count; i++)
+      if (mid_mem[i][63:56] == 8'd1 && mid_mem[i][46:32] == address) begin
+        value = mid_mem[i][31:0];
+        found = 1'b1;
+      end
+    if (!found)
+      fail($sformatf("no ring file of this run writes 0x%04h", address));
+  endtask
+
+  // twiddle row across the core soft reset
+  // A TWIDDLE read that is never acknowledged also returns 0, so ID is read
+  // while the reset is still held. A lost acknowledge turns that read into
+  // zeros as well.
+  task automatic twiddle_across_core_reset();
+    logic [31:0] loaded;
+    logic [31:0] during;
+    logic [31:0] id_during;
+    logic [31:0] after;
+    logic [31:0] id_after;
+    int          rises [0:1];
+
+    configured_word(ADDR_TWIDDLE_ROW, loaded);
+
+    control_fill(32'd1);
+    control_settle();
+    ring_read_frame(ADDR_TWIDDLE_ROW, 1);
+    during = read_words[0];
+    ring_fill(ADDR_TWIDDLE_ROW, 1, ~loaded);
+    ring_read_frame(ADDR_ID, 1);
+    id_during = read_words[0];
+    if (during !== 32'd0 || id_during !== CHIP_ID)
+      fail($sformatf("core soft reset: TWIDDLE 0x%04h reads %08h and ID %08h, expected 0 and %08h",
+                     ADDR_TWIDDLE_ROW, during, id_during, CHIP_ID));
+
+    control_fill(32'd0);
+    control_settle();
+    ring_read_frame(ADDR_TWIDDLE_ROW, 1);
+    after = read_words[0];
+    ring_read_frame(ADDR_ID, 1);
+    id_after = read_words[0];
+    rises = out_clk_rises;
+    repeat (100)
+      @(posedge clk);
+    for (int bus = 0; bus < 2; bus++)
+      rises[bus] = out_clk_rises[bus] - rises[bus];
+    if (after !== loaded || id_after !== CHIP_ID || rises[0] < 19 || rises[1] < 19)
+      fail($sformatf("after the core soft reset: TWIDDLE 0x%04h %08h, ID %08h, %0d and %0d out_clk0/1 rising edges in 100 cycles; expected %08h, %08h and 20",
+                     ADDR_TWIDDLE_ROW, after, id_after, rises[0], rises[1], loaded, CHIP_ID));
+    $display("twiddle across the core soft reset: 0x%04h read %08h and ignored a write of %08h, then read %08h with ID %08h, %0d and %0d out_clk0/1 rising edges in 100 cycles",
+             ADDR_TWIDDLE_ROW, during, ~loaded, after, id_after, rises[0], rises[1]);
+  endtask
+
   // ---------------------------------------------------------------- watchdog
   initial begin : watchdog
     real limit_ns;
@@ -1738,6 +1800,7 @@ module oboe_vtx_tb;
       "reset_core": begin
         strobe_after_core_reset();
         strobe_across_core_reset();
+        twiddle_across_core_reset();
       end
       "ring":
         frame_across_pin_reset();
