@@ -64,8 +64,11 @@ def elaborate(out):
                f"hierarchy -top {CORE}\nproc\nflatten\n"
                + "".join(f"connect -set {port} 1'b0\n" for port in sorted(STATIC_PORTS))
                + f"opt -full\nopt_clean\nwrite_json {out}\n")
-    result = subprocess.run(["yosys", "-q", "-p", script.replace("\n", "; ")],
-                            capture_output=True, text=True, timeout=600)
+    try:
+        result = subprocess.run(["yosys", "-q", "-p", script.replace("\n", "; ")],
+                                capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"yosys did not run: {error}")
     if result.returncode != 0 or not out.is_file():
         print(result.stdout[-2000:], result.stderr[-2000:])
         fail("yosys elaboration failed")
