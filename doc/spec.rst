@@ -782,9 +782,11 @@ Gate                                                       Clock    Enable      
 **Total, new gates**                                                                                                               7,919          **18.3**
 ========================================================== ======== ============================================================== ====== ======= ============
 
-On a run of the gated design to the ECO (R15), the command's power check
-reads 80.0 mW, against 137.2 mW for release 1.0. It is an estimate of the
-release's figure, since the database lacks the last flow stages.
+The whole sign-off run S16 on the gated design's final database (flow run
+R16) measured 82.6 mW on the full-load workload at the typical corner,
+against 137.2 mW for release 1.0 and the goal's 110.0 mW. It is an
+estimate, since it rests on the typical corner and a run without cell
+delays.
 
 Inside each line the four bank registers and the operand sets have gates
 of their own (``gen_bank[0..3].u_bank_gate`` and ``u_operand_gate``), since

@@ -67,6 +67,8 @@ R14   40b7c74   gds        \-        \-        0.073      0         0      1.646
 S15   40b7c74   signoff    0.180     0         0.037      \-        0      \-          release_1.rst
 C11   46040e8   cts        \-        \-        \-         \-        \-     1.514       power_1.rst
 R15   bcc3f77   touch      \-        \-        \-         0         0      1.551       power_1.rst
+R16   aeb923a   gds        \-        \-        0.064      0         0      1.575       reset_1.rst
+S16   47b3515   signoff    0.125     0         0.064      \-        0      \-          reset_1.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -130,8 +132,14 @@ C11 is the clock stage of the gated RTL of release 1.1 in a trial checkout
 with the flow of commit 46040e8, whose figures R15 repeats. R15 is ``make
 signoff -j2`` at commit bcc3f77 in a fresh clone with an empty build folder;
 it stopped in the touch stage (ODB-0373), its area is the ECO's, and it
-was resumed from commit 22414bc.
+was resumed from commit 22414bc, and its results were lost with the
+session. R16 is ``make signoff-flow NUM_CORES=8`` at commit aeb923a in a
+fresh clone with an empty build folder; its hold figure is the last hold
+pass's own at the fast corner, and its area is sign-off's cell area on the
+final database. S16 is ``make signoff -j2`` in the same checkout at commit
+47b3515, which changes no flow input, with setup the func output setup at
+the slow corner and hold the worst over every mode and corner.
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff
 run --record``, which ``make signoff-full`` runs) and is never edited by
-hand; the committed copy holds the figures of S15.
+hand; the committed copy holds the figures of S16.
