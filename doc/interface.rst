@@ -482,8 +482,8 @@ After the core leaves reset the timer starts at a boundary, the first symbol
 period streams zeros, and the outputs stay zero until data is streamed. The
 core leaves reset at the second or third ``clk`` rising edge after ``rst_n``
 rises or the core soft-reset bit takes effect as 0, and the cycle that follows
-is symbol cycle 0. A ``sym_strobe`` that rises before the core has left reset,
-or is high when it leaves, is not a rising edge. The strobe counts again at
+is symbol cycle 0. A ``sym_strobe`` that is high when it is first sampled, at
+the end of symbol cycle 0, is not a rising edge. The strobe counts again at
 its next rising edge after it has been sampled low. The first strobe realigns
 the timer and sets ``strobe_realign`` unless it happens to fall inside the
 window. If that realignment ends a symbol whose transform is still running,
