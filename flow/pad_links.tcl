@@ -10,19 +10,24 @@
 #     reached on TopMetal2, since TopMetal1 would cross the pad's vss bus;
 #   - a vss pad has no such pin, so TopMetal1 runs onto its vss bus, 2 to
 #     20 um into the pad.
-# The link takes the widest lane across the pad that no other net's top
-# metal uses. Where it would cross the other net's ring on its own layer,
-# it changes layer in the gap between ring and pad.
+# The link is at most 24 um wide, in the middle of the widest lane across
+# the pad that no other net's top metal uses. Where it would cross the
+# other net's ring on its own layer, it changes layer in the gap between
+# ring and pad.
 
 # The flow sources hooks inside a procedure
-global block via_proto
+global block via_proto width_max
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set lane_max   [expr {round(60.0 * $dbu)}]
+# The kit's rules want slits in TopMetal1 and TopMetal2 wider than 30 um
+# (Slt.c), so a link is at most 24 um wide: with the widening below, of
+# less than one spacing on each side, it stays under 30 um.
+set lane_max   [expr {round(24.0 * $dbu)}]
+set width_max  [expr {round(30.0 * $dbu)}]
 set lane_min   [expr {round(10.0 * $dbu)}]
 set clearance  [expr {round(2.0 * $dbu)}]
 set bond_depth [expr {round(10.0 * $dbu)}]
@@ -234,6 +239,10 @@ foreach inst [$block getInsts] {
         set t1 $s2
       }
     }
+  }
+
+  if {$t2 - $t1 >= $width_max} {
+    utl::error FLW 167 "The link into [$inst getName] is [expr {($t2 - $t1) / double($dbu)}] um wide, 30 um or more."
   }
 
   set swire [odb::dbSWire_create $net ROUTED]

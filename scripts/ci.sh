@@ -47,6 +47,7 @@ PLACED_ODB=${PLACED_ODB:-build/flow/results/ihp-sg13g2/oboe_vtx/base/3_3_place_g
 
 step model python3 -m pytest -q tests
 step memory_reset python3 scripts/check_memory_reset.py
+step kit_checks tests/kit_checks/run.sh
 step signoff_function signoff_only
 step flow make ci-flow
 step signoff_early signoff_early

@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# check_kit_drc.sh  the kit's rule decks where sign-off leaves them out
+# -----------------------------------------------------------------------------
+#
+# Usage: check_kit_drc.sh windows GDS TOPCELL WORKDIR
+#        check_kit_drc.sh antenna GDS TOPCELL WORKDIR
+#        check_kit_drc.sh deck-windows GDS TOPCELL WORKDIR   (GDS already a window)
+#
+# windows: cuts a window round each core supply pad (scripts/kit_windows.py)
+#   and runs the kit's main deck (ihp-sg13g2.drc) and its maximal deck
+#   (sg13g2_maximal.drc, which holds the slit rules Slt.*) on each. The
+#   sign-off run leaves the maximal deck out on this design, so these
+#   windows, where the core ring meets the pads through the widest top
+#   metal of the chip, are where it is run.
+# antenna: runs a stricter copy of the kit's antenna deck on the whole GDS.
+#   The kit's deck counts a diode or driver for a gate as soon as it lies on
+#   the gate's net, whichever metal joins it; the copy counts it only from
+#   the metal that joins it, and so sees the gates inside the SRAMs and pads
+#   behind their pins. The copy is made at run time from the kit's deck by
+#   the sed line below and is not kept. A cumulative metal ratio up to
+#   ANTENNA_STAND (220, against the rule's 200) stands, since the copy's
+#   count is above the kit's for a diode that joins on the same metal.
+# Exits 1 on any failing finding, 2 when a tool, file or report is missing.
+
+set -uo pipefail
+
+mode=${1:-}
+gds=${2:-}
+topcell=${3:-}
+work=${4:-}
+threads=${KIT_DRC_THREADS:-4}
+jobs=${KIT_DRC_JOBS:-4}
+stand=${ANTENNA_STAND:-220}
+here=$(cd "$(dirname "$0")" && pwd)
+decks=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+if [ -z "$mode" ] || [ -z "$gds" ] || [ -z "$topcell" ] || [ -z "$work" ]; then
+    echo "usage: check_kit_drc.sh windows|antenna|deck-windows GDS TOPCELL WORKDIR" >&2
+    exit 2
+fi
+for tool in klayout python3; do
+    command -v "$tool" >/dev/null || { echo "FAIL: $tool is missing"; exit 2; }
+done
+for file in "$gds" "$decks/ihp-sg13g2.drc" "$decks/rule_decks/sg13g2_maximal.drc" "$decks/rule_decks/antenna.drc"; do
+    [ -s "$file" ] || { echo "FAIL: $file is missing"; exit 2; }
+done
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
+rm -rf "$work"
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+
+# One deck on one layout; the report goes to an absolute path, since the
+# decks put a relative one beside the input
+run_deck() {
+    local deck=$1 input=$2 cell=$3 report=$4
+    klayout -b -r "$deck" -rd input="$input" -rd topcell="$cell" -rd report="$report" \
+        -rd threads="$threads" -rd run_mode=deep > "${report%.lyrdb}.log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] || [ ! -s "$report" ]; then
+        echo "FAIL: $(basename "$deck") on $cell ended with status $status and no report (see ${report%.lyrdb}.log)"
+        return 2
+    fi
+}
+export -f run_deck
+export threads
+
+case $mode in
+windows | deck-windows)
+    if [ "$mode" = windows ]; then
+        klayout -b -r "$here/kit_windows.py" -rd input="$gds" -rd topcell="$topcell" \
+            -rd outdir="$work/windows" > "$work/windows.log" 2>&1
+        status=$?
+        cat "$work/windows.log"
+        if [ $status -ne 0 ] || grep -q '^FAIL' "$work/windows.log" || [ ! -s "$work/windows/windows.txt" ]; then
+            echo "FAIL: the windows could not be cut"
+            exit 2
+        fi
+    else
+        mkdir -p "$work/windows"
+        cp "$gds" "$work/windows/$topcell.gds"
+        echo "$topcell" > "$work/windows/windows.txt"
+    fi
+    jobs_file="$work/jobs.txt"
+    : > "$jobs_file"
+    while read -r name; do
+        echo "$decks/ihp-sg13g2.drc $work/windows/$name.gds $name $work/${name}_main.lyrdb" >> "$jobs_file"
+        echo "$decks/rule_decks/sg13g2_maximal.drc $work/windows/$name.gds $name $work/${name}_maximal.lyrdb" >> "$jobs_file"
+    done < "$work/windows/windows.txt"
+    xargs -P "$jobs" -L 1 bash -c 'run_deck "$@"' _ < "$jobs_file"
+    status=$?
+    reports=$(awk '{print $4}' "$jobs_file")
+    python3 "$here/lyrdb_check.py" $reports
+    check=$?
+    [ $status -eq 0 ] || { echo "FAIL: a deck run failed"; exit 2; }
+    exit $check
+    ;;
+antenna)
+    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+        -e "s|^ *script_dir = .*|script_dir = '$decks/rule_decks'|" "$decks/rule_decks/antenna.drc" > "$work/strict.drc"
+    # The copy must differ from the kit's deck in exactly the three places
+    changed=$(diff "$decks/rule_decks/antenna.drc" "$work/strict.drc" | grep -c '^>')
+    if [ "$changed" -ne 4 ]; then
+        echo "FAIL: the strict copy changed $changed lines of the kit's antenna deck, 4 expected"
+        exit 2
+    fi
+    run_deck "$work/strict.drc" "$gds" "$topcell" "$work/antenna.lyrdb" || exit 2
+    python3 "$here/lyrdb_check.py" --antenna "$stand" "$work/antenna.lyrdb"
+    exit $?
+    ;;
+*)
+    echo "usage: check_kit_drc.sh windows|antenna|deck-windows GDS TOPCELL WORKDIR" >&2
+    exit 2
+    ;;
+esac

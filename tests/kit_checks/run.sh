@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# run.sh  the kit deck checks fail on bad layouts and pass on good ones
+# -----------------------------------------------------------------------------
+#
+# Usage: tests/kit_checks/run.sh [WORKDIR]
+# Builds the small layouts of make_layouts.py and runs scripts/check_kit_drc.sh
+# on each: the slit windows and the strict antenna deck must fail (exit 1)
+# on wide_bad and antenna_bad and pass (exit 0) on wide_good and
+# antenna_good. Any other exit, a missing tool included, fails the test.
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+work=${1:-build/ci/kit_checks}
+rm -rf "$work"
+mkdir -p "$work"
+
+python3 tests/kit_checks/make_layouts.py "$work/layouts" || { echo "FAIL: layouts not made"; exit 1; }
+
+failed=0
+expect() {
+    local want=$1 mode=$2 name=$3
+    KIT_DRC_THREADS=2 scripts/check_kit_drc.sh "$mode" "$work/layouts/$name.gds" "$name" "$work/$name" \
+        > "$work/$name.log" 2>&1
+    local got=$?
+    if [ "$got" -eq "$want" ]; then
+        echo "ok: $mode on $name exits $got"
+    else
+        echo "FAIL: $mode on $name exits $got, $want expected"
+        tail -n 20 "$work/$name.log"
+        failed=1
+    fi
+}
+
+expect 1 deck-windows wide_bad
+expect 0 deck-windows wide_good
+expect 1 antenna antenna_bad
+expect 0 antenna antenna_good
+grep -q 'Slt.c.TM1' "$work/wide_bad.log" && grep -q 'Slt.c.TM2' "$work/wide_bad.log" \
+    || { echo "FAIL: wide_bad does not fail on Slt.c.TM1 and Slt.c.TM2"; failed=1; }
+grep -q 'Ant.b_Metal1 .* fails' "$work/antenna_bad.log" \
+    || { echo "FAIL: antenna_bad does not fail on Ant.b_Metal1"; failed=1; }
+exit $failed
