@@ -30,6 +30,7 @@ gds=${2:-}
 topcell=${3:-}
 work=${4:-}
 threads=${KIT_DRC_THREADS:-4}
+run_mode=deep
 jobs=${KIT_DRC_JOBS:-4}
 stand=${ANTENNA_STAND:-220}
 here=$(cd "$(dirname "$0")" && pwd)
@@ -55,7 +56,7 @@ work=$(cd "$work" && pwd)
 run_deck() {
     local deck=$1 input=$2 cell=$3 report=$4
     klayout -b -r "$deck" -rd input="$input" -rd topcell="$cell" -rd report="$report" \
-        -rd threads="$threads" -rd run_mode=deep > "${report%.lyrdb}.log" 2>&1
+        -rd threads="$threads" -rd run_mode="$run_mode" > "${report%.lyrdb}.log" 2>&1
     local status=$?
     if [ $status -ne 0 ] || [ ! -s "$report" ]; then
         echo "FAIL: $(basename "$deck") on $cell ended with status $status and no report (see ${report%.lyrdb}.log)"
@@ -63,10 +64,12 @@ run_deck() {
     fi
 }
 export -f run_deck
-export threads
+export threads run_mode
 
 case $mode in
 windows | deck-windows)
+    # Flat, so that every finding has its place in the window
+    run_mode=flat
     if [ "$mode" = windows ]; then
         klayout -b -r "$here/kit_windows.py" -rd input="$gds" -rd topcell="$topcell" \
             -rd outdir="$work/windows" > "$work/windows.log" 2>&1
@@ -81,18 +84,30 @@ windows | deck-windows)
         cp "$gds" "$work/windows/$topcell.gds"
         echo "$topcell" > "$work/windows/windows.txt"
     fi
+    [ "$(wc -l < "$work/windows/windows.txt")" -ge 1 ] || { echo "FAIL: no window"; exit 2; }
     jobs_file="$work/jobs.txt"
     : > "$jobs_file"
-    while read -r name; do
+    while read -r name rest; do
         echo "$decks/ihp-sg13g2.drc $work/windows/$name.gds $name $work/${name}_main.lyrdb" >> "$jobs_file"
         echo "$decks/rule_decks/sg13g2_maximal.drc $work/windows/$name.gds $name $work/${name}_maximal.lyrdb" >> "$jobs_file"
     done < "$work/windows/windows.txt"
     xargs -P "$jobs" -L 1 bash -c 'run_deck "$@"' _ < "$jobs_file"
     status=$?
-    reports=$(awk '{print $4}' "$jobs_file")
-    python3 "$here/lyrdb_check.py" $reports
-    check=$?
+    # A window's findings that the cut made, within KIT_DRC_CUT um (5) of
+    # its edge, and the recommended rules' findings are listed and do not fail
+    check=0
+    while read -r name x1 y1 x2 y2; do
+        if [ -n "$x1" ]; then
+            python3 "$here/lyrdb_check.py" --window "$x1" "$y1" "$x2" "$y2" "${KIT_DRC_CUT:-5}" \
+                "$work/${name}_main.lyrdb" "$work/${name}_maximal.lyrdb"
+        else
+            python3 "$here/lyrdb_check.py" "$work/${name}_main.lyrdb" "$work/${name}_maximal.lyrdb"
+        fi
+        result=$?
+        [ $result -le $check ] || check=$result
+    done < "$work/windows/windows.txt"
     [ $status -eq 0 ] || { echo "FAIL: a deck run failed"; exit 2; }
+    if [ $check -eq 0 ]; then echo "PASS: every window"; else echo "FAIL: a window has failing findings"; fi
     exit $check
     ;;
 antenna)

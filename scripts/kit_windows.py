@@ -9,7 +9,8 @@
 # (sg13g2_IOPadVdd, sg13g2_IOPadVss) in the top cell, the pad grown by
 # margin (80 um unless given) on every side, so that it holds the core ring
 # and the ring-to-pad links as well. Each window goes to DIR/NAME.gds with
-# a top cell NAME, and the list of names to DIR/windows.txt. Fails when the
+# a top cell NAME, and the list to DIR/windows.txt, a line a window with its
+# name and its corners in um (x1 y1 x2 y2). Fails when the
 # top cell or a pad instance is missing.
 
 import os
@@ -46,7 +47,7 @@ for index, (cell_name, box) in enumerate(sorted(boxes, key=lambda b: (b[1].left,
     options = pya.SaveLayoutOptions()
     options.select_cell(clipped)
     layout.write(os.path.join(outdir, name + ".gds"), options)
-    names.append(name)
+    names.append(f"{name} {window.left:.3f} {window.bottom:.3f} {window.right:.3f} {window.top:.3f}")
     print(f"window {name}: ({window.left:.2f}, {window.bottom:.2f}) to ({window.right:.2f}, {window.top:.2f})")
 
 with open(os.path.join(outdir, "windows.txt"), "w") as handle:

@@ -4,13 +4,19 @@
 # ---------------------------------------------------------------------------
 
 # Usage: lyrdb_check.py [--antenna STAND] REPORT.lyrdb [...]
+#        lyrdb_check.py --window X1 Y1 X2 Y2 CUT REPORT.lyrdb [...]
 #
 # Prints the findings of each report by rule, with their place, and exits 1
 # when any report has a finding, 2 when a report is missing or cannot be
 # read. With --antenna, a cumulative metal ratio finding (Ant.b_LAYER) of
 # the strict antenna deck at or under STAND is printed as standing and does
 # not fail; every other finding fails, with its ratio where the report
-# gives one.
+# gives one. With --window, the reports are of a flat run on a window cut
+# out of a layout (in um): a finding whose every point lies within CUT of
+# the window's edge is counted as made by the cut (a via or shape cut in
+# two), as is an acute angle (*_Acute) with a corner on the edge, which the
+# cut makes of a slanted shape such as the seal ring's; a finding of a recommended rule (Pad.kR, Pad.fR_M2, ...) is
+# listed as a recommendation; neither fails. Every other finding fails.
 
 import re
 import sys
@@ -56,6 +62,12 @@ def read(path):
 def main():
     args = sys.argv[1:]
     stand = None
+    window = None
+    if args[:1] == ["--window"]:
+        if len(args) < 7:
+            sys.exit("usage: lyrdb_check.py --window X1 Y1 X2 Y2 CUT REPORT.lyrdb [...]")
+        window = [float(value) for value in args[1:6]]
+        args = args[6:]
     if args[:1] == ["--antenna"]:
         if len(args) < 3:
             sys.exit("usage: lyrdb_check.py [--antenna STAND] REPORT.lyrdb [...]")
@@ -66,6 +78,8 @@ def main():
     unreadable = 0
     failing = 0
     standing = 0
+    cuts = 0
+    recommended = 0
     for path in args:
         findings = read(path)
         if findings is None:
@@ -75,6 +89,23 @@ def main():
         for category, values in findings:
             verdict = "fails"
             ratio = ""
+            if window is not None:
+                x1, y1, x2, y2, cut = window
+                points = [(float(a), float(b)) for value in values
+                          for a, b in re.findall(r"([-\d.]+),([-\d.]+)", value.split(":", 1)[-1])]
+                if not points:
+                    print(f"  FAIL: {category} gives no place")
+                    unreadable += 1
+                    continue
+                edge = [min(x - x1, x2 - x, y - y1, y2 - y) for x, y in points]
+                if all(d < cut for d in edge) or (category.endswith("_Acute") and min(edge) < 0.01):
+                    cuts += 1
+                    continue
+                if re.search(r"\.[a-z]\d*R(_\w+)?$", category):
+                    verdict = "recommendation, not judged"
+                    recommended += 1
+                    print(f"  {category:18s} {place(values):24s} {verdict}")
+                    continue
             if stand is not None and category in RATIO_KEYS:
                 key = f"[#{RATIO_KEYS[category]}]"
                 found = [v for v in values if v.startswith(key)]
@@ -91,7 +122,11 @@ def main():
             else:
                 standing += 1
             print(f"  {category:18s} {place(values):24s}{ratio} {verdict}")
-    print(f"{len(args)} reports, {failing} failing findings, {standing} standing, {unreadable} unreadable")
+    if window is not None:
+        print(f"{len(args)} reports, {failing} failing findings, {recommended} recommendations, "
+              f"{cuts} made by the cut, {unreadable} unreadable")
+    else:
+        print(f"{len(args)} reports, {failing} failing findings, {standing} standing, {unreadable} unreadable")
     if unreadable:
         print("FAIL: a report could not be judged")
         sys.exit(2)

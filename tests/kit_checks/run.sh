@@ -40,4 +40,14 @@ grep -q 'Slt.c.TM1' "$work/wide_bad.log" && grep -q 'Slt.c.TM2' "$work/wide_bad.
     || { echo "FAIL: wide_bad does not fail on Slt.c.TM1 and Slt.c.TM2"; failed=1; }
 grep -q 'Ant.b_Metal1 .* fails' "$work/antenna_bad.log" \
     || { echo "FAIL: antenna_bad does not fail on Ant.b_Metal1"; failed=1; }
+# Window mode: the plates lie well inside a window round them and fail;
+# with a cut band that covers them, their findings count as made by the cut
+python3 scripts/lyrdb_check.py --window -20 -20 60 120 5 "$work/wide_bad/wide_bad_maximal.lyrdb" \
+    > "$work/window_inside.log" 2>&1
+[ $? -eq 1 ] && echo "ok: window check fails on findings inside the window" \
+    || { echo "FAIL: window check passes findings inside the window"; failed=1; }
+python3 scripts/lyrdb_check.py --window 0 0 40 100 60 "$work/wide_bad/wide_bad_maximal.lyrdb" \
+    > "$work/window_cut.log" 2>&1
+[ $? -eq 0 ] && grep -q '2 made by the cut' "$work/window_cut.log" && echo "ok: window check counts findings at the cut" \
+    || { echo "FAIL: window check does not count findings at the cut"; failed=1; }
 exit $failed
