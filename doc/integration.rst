@@ -355,8 +355,17 @@ items below are still open or thin.
 * Hold has 0.037 ns of margin at the fast corner in S15, on scan hops into
   the facing flip-flops that the last SRAM lead round delays, and the
   link_clk capture insertion is 1.496 ns against its 1.5 ns budget.
-* The extra rules of the kit were left out of DRC, as the release run
-  leaves them out for a design of this size.
+* The extra rules of the kit were left out of the whole DRC run, as the
+  release run leaves them out for a design of this size. Release 1.0's
+  links from the core ring into the supply pads were drawn with lanes of up
+  to 60 um, by the link script whose GDS at commit c4bc709 breaks the kit's
+  slit rule (Slt.c, 30 um) at six pads on TopMetal1 and TopMetal2, and only
+  its output pads' inputs carry diodes, while c4bc709's GDS breaks the
+  antenna rule at the twiddle table's ``A_ADDR[7]`` (261 on Metal3 against
+  200, counted with the gates inside the macro). Neither the kit's maximal
+  deck nor the stricter antenna deck has been run on release 1.0's GDS. The
+  main branch mends both (Run Record: Pad Link Width and Hardened-Block
+  Diodes).
 * Six mutants of the sign-off draw survive, and none shows at a port in
   specified use. Three (11, 94 and 104) show only with a ring clock period
   of 4.6 ns or less, far above 10 MHz. Mutant 20 changes only how often the

@@ -69,6 +69,8 @@ C11   46040e8   cts        \-        \-        \-         \-        \-     1.514
 R15   bcc3f77   touch      \-        \-        \-         0         0      1.551       power_1.rst
 R16   aeb923a   gds        \-        \-        0.064      0         0      1.575       reset_1.rst
 S16   47b3515   signoff    0.125     0         0.064      \-        0      \-          reset_1.rst
+R17   5a0068a   gds        \-        \-        0.055      0         0      1.592       antenna_1.rst
+S17   5a0068a   signoff    0.013     0         0.055      \-        0      \-          antenna_1.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -138,8 +140,11 @@ fresh clone with an empty build folder; its hold figure is the last hold
 pass's own at the fast corner, and its area is sign-off's cell area on the
 final database. S16 is ``make signoff -j2`` in the same checkout at commit
 47b3515, which changes no flow input, with setup the func output setup at
-the slow corner and hold the worst over every mode and corner.
+the slow corner and hold the worst over every mode and corner. R17 is
+``make gds NUM_CORES=8`` at the flow inputs of commit 5a0068a in an empty
+build folder, and S17 ``make signoff -j3`` on its final database; their
+figures are read as for R16 and S16.
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff
 run --record``, which ``make signoff-full`` runs) and is never edited by
-hand; the committed copy holds the figures of S16.
+hand; the committed copy holds the figures of S17.
