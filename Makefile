@@ -306,12 +306,30 @@ $(STAMPS)/sram_last.done: $(STAMPS)/sram_last.hash
 .PHONY: sram-last
 sram-last: $(STAMPS)/sram_last.done
 
+# ---------------------------------------------------------------- slew mends
+# SRAM and pad inputs and register clock pins near their slew limits after
+# the last SRAM round get buffers, measured on its routed extraction
+include flow/mend.mk
+
+$(eval $(call stage_hash,mend,$(FLOW_SDC) flow/config.mk $(MEND_FILES),sram_last,$(MEND_OUTPUT)))
+
+$(STAMPS)/mend.done: $(STAMPS)/mend.hash
+	rm -f $(RESULTS)/5_6_mend*
+	$(FLOW_ENV) $(MEND_ENV) TYP_LIB_FILES=$(call ORFS_VAR,TYP_LIB_FILES) \
+	  FILL_CELLS="$(call ORFS_VAR,FILL_CELLS)" RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
+	  $(OPENROAD) flow/mend.tcl 2>&1 | tee $(LOGS)/5_6_mend.log
+	test -s $(MEND_OUTPUT)
+	cp $< $@
+
+.PHONY: mend
+mend: $(STAMPS)/mend.done
+
 # ---------------------------------------------------------------- last hold pass
-$(eval $(call stage_hash,hold_last,$(FLOW_SDC) flow/config.mk $(TOUCH_FILES),sram_last,$(FINAL_INPUT)))
+$(eval $(call stage_hash,hold_last,$(FLOW_SDC) flow/config.mk $(TOUCH_FILES),mend,$(FINAL_INPUT)))
 
 $(STAMPS)/hold_last.done: $(STAMPS)/hold_last.hash
 	rm -f $(RESULTS)/5_7_hold*
-	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(SRAM_LAST_OUTPUT) ECO_PASS=route CORNERS=fast ECO_OUTPUT=$(FINAL_INPUT) \
+	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(MEND_OUTPUT) ECO_PASS=route CORNERS=fast ECO_OUTPUT=$(FINAL_INPUT) \
 	  ECO_REPORT=$(REPORTS)/5_7_hold.rpt ECO_CAP_SCALE=$(ECO_FAST_CAP_SCALE) \
 	  ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_HOLD_MARGIN=$(HOLD_LAST_MARGIN) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/5_7_hold.log
