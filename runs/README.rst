@@ -71,6 +71,9 @@ R16   aeb923a   gds        \-        \-        0.064      0         0      1.575
 S16   47b3515   signoff    0.125     0         0.064      \-        0      \-          reset_1.rst
 R17   5a0068a   gds        \-        \-        0.055      0         0      1.592       antenna_1.rst
 S17   5a0068a   signoff    0.013     0         0.055      \-        0      \-          antenna_1.rst
+R18   62adfc8   gds        \-        \-        0.055      0         0      1.592       mend_1.rst
+S18   62adfc8   signoff    0.013     0         0.055      \-        0      \-          mend_1.rst
+S18b  62adfc8   signoff    0.013     0         0.055      \-        0      \-          mend_1.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -143,8 +146,12 @@ final database. S16 is ``make signoff -j2`` in the same checkout at commit
 the slow corner and hold the worst over every mode and corner. R17 is
 ``make gds NUM_CORES=8`` at the flow inputs of commit 5a0068a in an empty
 build folder, and S17 ``make signoff -j3`` on its final database; their
-figures are read as for R16 and S16.
+figures are read as for R16 and S16. R18 is R17's
+stages to the last SRAM round, then the mend stage, the last hold pass,
+the final database and the GDS at commit 62adfc8 in R17's build folder;
+S18 is ``make signoff -j3`` and S18b ``make signoff-full`` alone on its
+final database, with figures read as for S16.
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff
 run --record``, which ``make signoff-full`` runs) and is never edited by
-hand; the committed copy holds the figures of S17.
+hand; the committed copy holds the figures of S18b.
