@@ -21,10 +21,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps east-west. The ring sits in the gap between core and pads and is
 # joined on TopMetal2 to the twelve core supply pads only, since the signal
 # pads carry their vdd and vss buses on lower layers.
+# The two 10 um rings are 5 um apart: the kit's rule TM2.bR asks 5 um
+# beside a TopMetal2 line wider than 5 um over a run of more than 50 um,
+# and TopMetal1 keeps the same spacing so that the corners meet. The inner
+# ring is 4 um off the core, so the outer ring ends 29 um from the core and
+# leaves 6 um to the pads, where the pad links change layer.
 define_pdn_grid -name core_grid -voltage_domains CORE
 
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths {10.0 10.0} -spacings {3.0 3.0} -core_offsets {6.0 6.0} \
+  -widths {10.0 10.0} -spacings {5.0 5.0} -core_offsets {4.0 4.0} \
   -connect_to_pads -connect_to_pad_layers TopMetal2
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins

@@ -102,8 +102,11 @@ $(STAMPS)/check_top_layer_final.done: $(STAMPS)/check_top_layer_final.hash
 # where the ring meets the pads through the widest top metal of the chip
 # (the maximal deck holds the slit rules), and a stricter copy of the kit's
 # antenna deck on the whole GDS, which sees the gates inside the SRAMs and
-# pads. scripts/check_kit_drc.sh gives the details.
-KIT_DRC_FILES := scripts/check_kit_drc.sh scripts/kit_windows.py scripts/lyrdb_check.py
+# pads, and the kit's top metal rules, recommended ones and TM2.bR over
+# every pair of lines included, on the whole GDS. scripts/check_kit_drc.sh
+# gives the details.
+KIT_DRC_FILES := scripts/check_kit_drc.sh scripts/kit_windows.py scripts/lyrdb_check.py \
+                 scripts/kit_layers.py scripts/tm2_wide_space.drc
 
 $(eval $(call stage_hash,check_kit_windows,$(KIT_DRC_FILES) $(RESULTS)/6_final.gds,gds,$(REPORTS)/check_kit_windows.txt))
 
@@ -119,9 +122,18 @@ $(STAMPS)/check_antenna_gds.done: $(STAMPS)/check_antenna_gds.hash
 	  $(WORK)/checks/antenna_gds | tee $(REPORTS)/check_antenna_gds.txt
 	cp $< $@
 
-.PHONY: x-check memory-reset check-floorplan-final check-top-layer-final check-kit-windows check-antenna-gds
+$(eval $(call stage_hash,check_top_metal_gds,$(KIT_DRC_FILES) $(RESULTS)/6_final.gds,gds,$(REPORTS)/check_top_metal_gds.txt))
+
+$(STAMPS)/check_top_metal_gds.done: $(STAMPS)/check_top_metal_gds.hash
+	KIT_DRC_THREADS=4 scripts/check_kit_drc.sh topmetal $(RESULTS)/6_final.gds oboe_vtx \
+	  $(WORK)/checks/top_metal_gds | tee $(REPORTS)/check_top_metal_gds.txt
+	cp $< $@
+
+.PHONY: x-check memory-reset check-floorplan-final check-top-layer-final check-kit-windows check-antenna-gds \
+        check-top-metal-gds
 check-kit-windows: $(STAMPS)/check_kit_windows.done
 check-antenna-gds: $(STAMPS)/check_antenna_gds.done
+check-top-metal-gds: $(STAMPS)/check_top_metal_gds.done
 x-check: $(STAMPS)/x_check.done
 memory-reset: $(STAMPS)/memory_reset.done
 check-floorplan-final: $(STAMPS)/check_floorplan_final.done
@@ -156,7 +168,7 @@ signoff-shift: $(STAMPS)/signoff_shift.done
 # The whole run comes first, so that with make -j2 the project's checks run
 # beside it one at a time instead of after its hour and a half
 SIGNOFF_CHECKS  := signoff_full x_check memory_reset check_scan check_floorplan_final check_top_layer_final \
-                   check_kit_windows check_antenna_gds check_clocks_final \
+                   check_kit_windows check_antenna_gds check_top_metal_gds check_clocks_final \
                    check_hold_final chain_sim check_shift_ir_final signoff_shift
 SIGNOFF_RTL     := x_check memory_reset
 SIGNOFF_VARS    := CHECK_STAGE=final SCAN_SIM_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_ODB=$(FINAL_ODB)
@@ -170,6 +182,7 @@ SIGNOFF_LOG.check_floorplan_final := $(REPORTS)/check_floorplan_final.txt
 SIGNOFF_LOG.check_top_layer_final := $(REPORTS)/check_top_layer_final.txt
 SIGNOFF_LOG.check_kit_windows     := $(REPORTS)/check_kit_windows.txt
 SIGNOFF_LOG.check_antenna_gds     := $(REPORTS)/check_antenna_gds.txt
+SIGNOFF_LOG.check_top_metal_gds   := $(REPORTS)/check_top_metal_gds.txt
 SIGNOFF_LOG.check_clocks_final    := $(REPORTS)/check_clocks_final.txt
 SIGNOFF_LOG.check_hold_final      := $(REPORTS)/check_hold_final.txt
 SIGNOFF_LOG.chain_sim             := $(LOGS)/3_9_chain_sim.log

@@ -4,7 +4,7 @@
 
 # Usage: python3 make_layouts.py OUTDIR   (the klayout module, as in $PYTHON_EXE)
 #
-# Writes four GDS files, each with one top cell of the file's name:
+# Writes six GDS files, each with one top cell of the file's name:
 #   wide_bad.gds     a 40 x 40 um TopMetal1 plate and a 40 x 40 um TopMetal2
 #                    plate, no slits: the kit's Slt.c.TM1 and Slt.c.TM2 fail
 #   wide_good.gds    the same area as 24 um wide strips 6 um apart
@@ -12,6 +12,9 @@
 #                    area, with no diode: the antenna ratio fails
 #   antenna_good.gds the same gate and wire, with a 1 um2 n+ diode joined
 #                    to the wire on Metal1
+#   ring_bad.gds     two 10 um wide, 200 um long TopMetal2 lines 3 um apart,
+#                    as a core ring's pair: the kit's TM2.bR fails
+#   ring_good.gds    the same lines 5 um apart
 # The layer numbers are the kit's (Activ 1/0, GatPoly 5/0, Cont 6/0,
 # Metal1 8/0, TopMetal1 126/0, TopMetal2 134/0).
 
@@ -44,6 +47,13 @@ def wide(name, slit):
     return layout
 
 
+def ring(name, spacing):
+    layout, cell = new_layout(name)
+    box(layout, cell, TOPMETAL2, 0.0, 0.0, 200.0, 10.0)
+    box(layout, cell, TOPMETAL2, 0.0, 10.0 + spacing, 200.0, 20.0 + spacing)
+    return layout
+
+
 def antenna(name, diode):
     layout, cell = new_layout(name)
     # Transistor: 1 um wide active, 0.13 um gate, the poly running up to a
@@ -67,7 +77,8 @@ def main():
     os.makedirs(out, exist_ok=True)
     for name, layout in (("wide_bad", wide("wide_bad", False)), ("wide_good", wide("wide_good", True)),
                          ("antenna_bad", antenna("antenna_bad", False)),
-                         ("antenna_good", antenna("antenna_good", True))):
+                         ("antenna_good", antenna("antenna_good", True)),
+                         ("ring_bad", ring("ring_bad", 3.0)), ("ring_good", ring("ring_good", 5.0))):
         layout.write(os.path.join(out, name + ".gds"))
 
 
