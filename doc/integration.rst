@@ -352,6 +352,15 @@ items below are still open or thin.
   The project's own check finds no signal wire above Metal5 on R14. A
   routing-only run of the sign-off command at version 1.6d on R13 reads
   the same 66 ports.
+* ``oboe_vtx:drc:rule/TM2.bR``: in release 1.0 the two 10 um core rings
+  stand 3 um apart on TopMetal2 along the north and south sides, over the
+  core's whole width, where the kit's recommended rule TM2.bR asks 5 um
+  beside a TopMetal2 line wider than 5 um over a run of more than 50 um.
+  Sign-off's DRC check does not report it, and the kit's deck, run with
+  its recommended rules, does not either, since its form of the rule
+  passes a pair of two wide lines. The main branch draws the rings 5 um
+  apart and judges the rule over the whole GDS (Run Record: Core Ring
+  Spacing, R19 and S19).
 * Hold has 0.037 ns of margin at the fast corner in S15, on scan hops into
   the facing flip-flops that the last SRAM lead round delays, and the
   link_clk capture insertion is 1.496 ns against its 1.5 ns budget.

@@ -74,6 +74,8 @@ S17   5a0068a   signoff    0.013     0         0.055      \-        0      \-   
 R18   62adfc8   gds        \-        \-        0.055      0         0      1.592       mend_1.rst
 S18   62adfc8   signoff    0.013     0         0.055      \-        0      \-          mend_1.rst
 S18b  62adfc8   signoff    0.013     0         0.055      \-        0      \-          mend_1.rst
+R19   9822a09   gds        \-        \-        0.059      0         0      1.592       ring_1.rst
+S19   9822a09   signoff    -0.004    -0.004    0.059      \-        0      \-          ring_1.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -150,8 +152,12 @@ figures are read as for R16 and S16. R18 is R17's
 stages to the last SRAM round, then the mend stage, the last hold pass,
 the final database and the GDS at commit 62adfc8 in R17's build folder;
 S18 is ``make signoff -j3`` and S18b ``make signoff-full`` alone on its
-final database, with figures read as for S16.
+final database, with figures read as for S16. R19 is ``make gds
+NUM_CORES=8`` at commit 9822a09 in an empty build folder, and S19 ``make
+signoff-full`` on its final database, alone until its rtl check had
+passed and then beside the project's scripts; their figures are read as
+for R16 and S16.
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff
 run --record``, which ``make signoff-full`` runs) and is never edited by
-hand; the committed copy holds the figures of S18b.
+hand; the committed copy holds the figures of S19.
