@@ -324,12 +324,36 @@ $(STAMPS)/mend.done: $(STAMPS)/mend.hash
 .PHONY: mend
 mend: $(STAMPS)/mend.done
 
+# ---------------------------------------------------------------- func output setup
+# Output bus pins that carry a scan output are timed and mended under the
+# func constraints, which the flow constraints do not apply there
+include flow/func_out.mk
+
+$(eval $(call stage_hash,func_out,$(FUNC_SDC) flow/config.mk $(FUNC_OUT_FILES),mend,$(FUNC_OUT_OUTPUT)))
+
+$(STAMPS)/func_out.done: $(STAMPS)/func_out.hash
+	rm -f $(RESULTS)/5_6_func*
+	$(FLOW_ENV) $(FUNC_OUT_ENV) FILL_CELLS="$(call ORFS_VAR,FILL_CELLS)" RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
+	  $(OPENROAD) flow/func_out.tcl 2>&1 | tee $(LOGS)/5_6_func.log
+	test -s $(FUNC_OUT_OUTPUT)
+	cp $< $@
+
+.PHONY: func-out func-out-check
+func-out: $(STAMPS)/func_out.done
+
+# Judges a routed database without editing it: FUNC_OUT_INPUT names it
+func-out-check:
+	mkdir -p $(WORK)/func_out_check
+	$(FLOW_ENV) $(FUNC_OUT_ENV) FUNC_OUT_CHECK_ONLY=1 FUNC_OUT_OUTPUT=$(WORK)/func_out_check/check.odb \
+	  FILL_CELLS="$(call ORFS_VAR,FILL_CELLS)" RCX_RULES=$(call ORFS_VAR,RCX_RULES) \
+	  $(OPENROAD) flow/func_out.tcl 2>&1 | tee $(WORK)/func_out_check/check.log
+
 # ---------------------------------------------------------------- last hold pass
-$(eval $(call stage_hash,hold_last,$(FLOW_SDC) flow/config.mk $(TOUCH_FILES),mend,$(FINAL_INPUT)))
+$(eval $(call stage_hash,hold_last,$(FLOW_SDC) flow/config.mk $(TOUCH_FILES),func_out,$(FINAL_INPUT)))
 
 $(STAMPS)/hold_last.done: $(STAMPS)/hold_last.hash
 	rm -f $(RESULTS)/5_7_hold*
-	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(MEND_OUTPUT) ECO_PASS=route CORNERS=fast ECO_OUTPUT=$(FINAL_INPUT) \
+	$(FLOW_ENV) $(ECO_ENV) ECO_INPUT=$(FUNC_OUT_OUTPUT) ECO_PASS=route CORNERS=fast ECO_OUTPUT=$(FINAL_INPUT) \
 	  ECO_REPORT=$(REPORTS)/5_7_hold.rpt ECO_CAP_SCALE=$(ECO_FAST_CAP_SCALE) \
 	  ECO_REPAIR_DESIGN=0 ECO_REPAIR_SETUP=0 ECO_HOLD_MARGIN=$(HOLD_LAST_MARGIN) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/5_7_hold.log

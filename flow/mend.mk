@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 # Included by the Makefile after sram_trim.mk and touch.mk. The stage reads
-# the last SRAM round's database and writes the last hold pass's input.
+# the last SRAM round's database and writes the func output stage's input.
 MEND_FILES   = flow/mend.mk flow/mend.tcl flow/cut_resistance.tcl flow/route_layers.tcl
 MEND_INPUT   = $(SRAM_LAST_OUTPUT)
 MEND_OUTPUT  = $(RESULTS)/5_6_mend.odb
