@@ -9,6 +9,7 @@ SIGNOFF_CONFIG  ?= signoff/oboe_vtx.toml
 SHIFT_CONFIG    ?= signoff/oboe_vtx_shift.toml
 SIGNOFF_OUT     ?= build/signoff_full
 SHIFT_OUT       ?= build/signoff_shift
+RTL_OUT         ?= build/signoff_rtl
 HANDOFF_DIR     ?= build/handoff
 
 # The sign-off runs start after the flow, with the machine to themselves
@@ -160,16 +161,34 @@ $(STAMPS)/signoff_shift.done: $(STAMPS)/signoff_shift.hash
 	  2>&1 | tee $(SIGNOFF_WORK)/signoff_shift.log
 	cp $< $@
 
-.PHONY: signoff-full signoff-shift
+# The rtl check alone, which stands in for the whole run's rtl item (a
+# 'tool:' row of signoff/pending). In a whole run the check's last proof
+# can come about 47 minutes in, and then runs with a conflict limit of 100
+# and leaves undecided the registers that read the 38 that synthesis
+# merged or removed; alone, the command proves them with a limit of 3,000.
+# Never recorded, like the shift run. The stamp is made only if the rtl
+# check itself passed.
+$(eval $(call stage_hash,signoff_rtl,$(SIGNOFF_CONFIG) $(SIGNOFF_READS),gds,$(RTL_OUT)/report.json))
+
+$(STAMPS)/signoff_rtl.done: $(STAMPS)/signoff_rtl.hash
+	$(call views_named,$(SIGNOFF_CONFIG))
+	mkdir -p $(SIGNOFF_WORK)
+	signoff run $(SIGNOFF_CONFIG) --only rtl -j 2 --out $(RTL_OUT) \
+	  2>&1 | tee $(SIGNOFF_WORK)/signoff_rtl.log
+	grep -q '^PASS  rtl ' $(SIGNOFF_WORK)/signoff_rtl.log
+	cp $< $@
+
+.PHONY: signoff-full signoff-shift signoff-rtl
 signoff-full: $(STAMPS)/signoff_full.done
 signoff-shift: $(STAMPS)/signoff_shift.done
+signoff-rtl: $(STAMPS)/signoff_rtl.done
 
 # ---------------------------------------------------------------- sign-off
 # The whole run comes first, so that with make -j2 the project's checks run
 # beside it one at a time instead of after its hour and a half
 SIGNOFF_CHECKS  := signoff_full x_check memory_reset check_scan check_floorplan_final check_top_layer_final \
                    check_kit_windows check_antenna_gds check_top_metal_gds check_clocks_final \
-                   check_hold_final chain_sim check_shift_ir_final signoff_shift
+                   check_hold_final chain_sim check_shift_ir_final signoff_shift signoff_rtl
 SIGNOFF_RTL     := x_check memory_reset
 SIGNOFF_VARS    := CHECK_STAGE=final SCAN_SIM_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_ODB=$(FINAL_ODB)
 SIGNOFF_FLAGS   := --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_VARS)
@@ -188,6 +207,7 @@ SIGNOFF_LOG.check_hold_final      := $(REPORTS)/check_hold_final.txt
 SIGNOFF_LOG.chain_sim             := $(LOGS)/3_9_chain_sim.log
 SIGNOFF_LOG.check_shift_ir_final  := $(REPORTS)/check_shift_ir_final.txt
 SIGNOFF_LOG.signoff_shift         := $(SIGNOFF_WORK)/signoff_shift.log
+SIGNOFF_LOG.signoff_rtl           := $(SIGNOFF_WORK)/signoff_rtl.log
 SIGNOFF_LOG.signoff_full          := $(SIGNOFF_WORK)/signoff_full.log
 
 .PHONY: signoff-flow
@@ -198,8 +218,9 @@ signoff-flow: $(STAMPS)/gds.done $(STAMPS)/final_netlist.done
 # A sign-off run's line carries the command's own verdict word (PASS, OPEN or
 # PARTIAL), and only SIGNOFF PASS prints PASS. The target fails on a missing
 # verdict file, that is on a failed script or a run that ended SIGNOFF FAIL or
-# ERROR, and accepts OPEN (every miss is a pending row) and the shift run's
-# PARTIAL, which checks only power and ir by design.
+# ERROR, and accepts OPEN (every miss is a pending row) and the PARTIAL of
+# the shift run and the rtl run, which check only power and ir, and rtl, by
+# design; the rtl run's stamp also needs its rtl check to pass.
 $(addprefix $(VERDICTS)/,$(SIGNOFF_CHECKS)): $(VERDICTS)/%: $(STAMPS)/%.done
 	@mkdir -p $(VERDICTS) && touch $@
 
