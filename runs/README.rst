@@ -76,6 +76,9 @@ S18   62adfc8   signoff    0.013     0         0.055      \-        0      \-   
 S18b  62adfc8   signoff    0.013     0         0.055      \-        0      \-          mend_1.rst
 R19   9822a09   gds        \-        \-        0.059      0         0      1.592       ring_1.rst
 S19   9822a09   signoff    -0.004    -0.004    0.059      \-        0      \-          ring_1.rst
+R20   3209033   gds        \-        \-        0.059      \-        0      1.592       func_1.rst
+S20   3209033   signoff    0.277     0         0.059      \-        0      \-          func_1.rst
+S20b  3209033   signoff    0.277     0         0.059      \-        0      \-          func_1.rst
 ====  ========  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 For S2 the hold figure is that of the capture mode at the slow corner, since
@@ -156,8 +159,13 @@ final database, with figures read as for S16. R19 is ``make gds
 NUM_CORES=8`` at commit 9822a09 in an empty build folder, and S19 ``make
 signoff-full`` on its final database, alone until its rtl check had
 passed and then beside the project's scripts; their figures are read as
-for R16 and S16.
+for R16 and S16. R20 is ``make gds NUM_CORES=8`` at commit 3209033 in
+R19's build folder: R19's stages to the last SRAM round, then the mend
+stage, the func output stage, the last hold pass, the final database and
+the GDS. S20 and S20b are ``make signoff-full`` on its final database, each
+alone until its rtl check had ended, S20b then beside the project's
+scripts; their figures are read as for R16 and S16.
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff
 run --record``, which ``make signoff-full`` runs) and is never edited by
-hand; the committed copy holds the figures of S19.
+hand; the committed copy holds the figures of S20b.
